@@ -1,0 +1,282 @@
+Interface
+=========
+
+SanJoaquin-PRF holds the 128 physical integer registers of a two-thread core, 64 bits each, in four banks. The issue cluster reads them through eight read ports and writes them through four write ports. Rename controls checkpoints, restores and context swaps through a 32-bit command channel, and every command returns exactly one 32-bit response, in command order. This document gives everything that can be seen at the block's pins. Figures that verification needs are stated once, here.
+
+Every functional pin is synchronous to the rising edge of ``clk``. A transfer takes place on an edge at which both ``valid`` and ``ready`` of one channel are high. A cycle is numbered by the edge that ends it, so a request accepted in cycle c is sampled at the edge that ends cycle c.
+
+Register addressing
+-------------------
+
+A register address has seven bits.
+
+========== ============ =====================================================
+bits       field        meaning
+========== ============ =====================================================
+``[1:0]``  bank         bank 0 to 3, so consecutive addresses fall in different banks
+``[5:2]``  entry        entry within the thread's half of the bank
+``[6]``    thread       thread 0 or 1
+========== ============ =====================================================
+
+Each bank has ``ENTRIES`` entries (32), half for each thread, so every address is implemented. Entries 0 to 7 of a thread's half are its architectural entries, and architectural register r of thread t is address ``{t, r[4:2], r[1:0]}``. Entries 8 to 15 are speculative. If ``ENTRIES`` is built below 32, a read of an unimplemented entry returns zero and a write to one is discarded.
+
+Every entry has an active copy, a shadow copy and a select bit. Its value, as seen by a read, is the shadow copy while the select bit is set and the active copy otherwise. Register contents are not reset. Select bits are cleared by reset.
+
+Pins
+----
+
+Read ports
+~~~~~~~~~~
+
+There are eight read ports, N = 0 to 7. Issue port i owns read ports 2i and 2i+1.
+
+========================= ===== ====== =========================================================
+pin                       dir   width  description
+========================= ===== ====== =========================================================
+``rdN_req_valid``         in    1      read request
+``rdN_req_addr``          in    7      register address
+``rdN_req_ready``         out   1      request accepted when high with ``rdN_req_valid``
+``rdN_rsp_valid``         out   1      read data available
+``rdN_rsp_data``          out   64     read data
+``rdN_rsp_ready``         in    1      read data taken when high with ``rdN_rsp_valid``
+========================= ===== ====== =========================================================
+
+Write ports
+~~~~~~~~~~~
+
+There are four write ports, N = 0 to 3. Issue port i owns write port i.
+
+========================= ===== ====== =========================================================
+pin                       dir   width  description
+========================= ===== ====== =========================================================
+``wrN_valid``             in    1      write request
+``wrN_addr``              in    7      register address
+``wrN_data``              in    64     write data
+``wrN_ready``             out   1      write accepted when high with ``wrN_valid``
+========================= ===== ====== =========================================================
+
+Writes have no response.
+
+Command and response channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================= ===== ====== =========================================================
+pin                       dir   width  description
+========================= ===== ====== =========================================================
+``cmd_valid``             in    1      command
+``cmd_data``              in    32     command word
+``cmd_ready``             out   1      command accepted when high with ``cmd_valid``
+``rsp_valid``             out   1      response
+``rsp_data``              out   32     response word
+``rsp_ready``             in    1      response taken when high with ``rsp_valid``
+========================= ===== ====== =========================================================
+
+Clock, reset and test
+~~~~~~~~~~~~~~~~~~~~~
+
+========================= ===== ====== =========================================================
+pin                       dir   width  description
+========================= ===== ====== =========================================================
+``clk``                   in    1      core clock, 800 MHz
+``rst_n``                 in    1      core reset, active low
+``test_clk``              in    1      test clock, 625 MHz, asynchronous to ``clk``
+``test_rst_n``            in    1      reset of the shift-clock generator, active low
+``test_mode``             in    1      static, high in the scan modes
+``scan_en``               in    1      scan shift request, sampled at frame boundaries
+``scan_in``               in    16     scan chain inputs
+``scan_out``              out   16     scan chain outputs
+``scan_frame``            out   1      high during state 0 of the shift frame
+========================= ===== ====== =========================================================
+
+Read port behaviour
+-------------------
+
+A read port accepts a request while its input register is free and its response buffer has room for the response. The response buffer holds five responses (the output register and four entries behind it), and a request is accepted only while fewer than five of the port's reads are outstanding. A read is outstanding from its acceptance until its response is taken. The count that ``rdN_req_ready`` uses is registered, so ``rdN_req_ready`` never depends on ``rdN_rsp_ready`` in the same cycle.
+
+Each bank serves at most two reads a cycle. Read ports that want the same bank are granted round-robin, so no port waits more than four cycles for a grant when all eight ports read one bank. A request that is not granted stays in its port's input register and ``rdN_req_ready`` is low until it is granted.
+
+Responses of one port come back in request order. A response held by a low ``rdN_rsp_ready`` keeps its data, and later responses queue behind it.
+
+=================================================== ==========================
+case                                                latency, acceptance to first cycle of ``rdN_rsp_valid``
+=================================================== ==========================
+no contention                                       4 cycles
+eight ports on one bank, all granted in turn        at most 7 cycles
+older write to the same register still waiting      4 cycles after that write is granted, plus bank contention
+checkpoint or abort pending                         4 cycles after the checkpoint or abort completes
+=================================================== ==========================
+
+With ``rdN_rsp_ready`` held high and requests spread evenly over the banks, every port sustains one read a cycle.
+
+Write port behaviour
+--------------------
+
+A write port accepts a request while its input register is free. Each bank writes one register a cycle. Writes that want the same bank are granted oldest first, and among writes accepted in the same cycle the lower-numbered port is granted first. A write that is not granted stays in its input register and ``wrN_ready`` is low until it is granted. With writes spread evenly over the banks, every port sustains one write a cycle.
+
+A write stores the data into the entry's active copy and clears its select bit.
+
+``wrN_ready`` is also held low while a foreground restore, a swap-in or a swap-out is in progress. A background restore takes no ``ready``, only grants (see the configuration write).
+
+Ordering
+--------
+
+Requests are ordered by the cycle in which they are accepted. The table gives the outcome wherever two requests meet on one register or one resource.
+
+============================================================================== =====================================================================
+requests that meet                                                             outcome
+============================================================================== =====================================================================
+write, then a read of the same register accepted in a later cycle              the read returns the written value
+read, then a write of the same register accepted in a later cycle              the read returns the value from before the write
+read and write of the same register accepted in the same cycle                 the order is free: the read returns either value
+two writes of the same register accepted in the same cycle                     the higher-numbered write port lands last
+two writes of the same register accepted in different cycles                   the later one lands last
+checkpoint or abort accepted in cycle c, and any read or write                 requests accepted before c are ordered before it, those accepted in c or later after it
+restore, and a read or write of the restored thread's architectural registers  the order is free for each entry until the restore's response
+swap-in, and a read of the thread's architectural registers                    the order is free for each entry until the swap-in's response
+swap-out                                                                       stores the values left by every write accepted before the command, and by none accepted later
+============================================================================== =====================================================================
+
+A checkpoint or abort waits for every read and write accepted before it to take effect, and holds every read and write accepted in its own cycle or later until its own effect is complete. It holds requests of both threads. A restore, swap-in or swap-out waits until every write accepted before it has landed. Writes of the restored thread's architectural registers during a restore, and reads during a restore or swap-in, are not checked by the bench, because their outcome is free.
+
+Commands
+--------
+
+Command word
+~~~~~~~~~~~~
+
+============ =========== =============================================================
+bits         field       use
+============ =========== =============================================================
+``[31:28]``  opcode      see below
+``[24]``     thread      thread of checkpoint, abort, restore, release, swap-out and swap-in
+``[19:16]``  index       slot (``[18:16]``) of restore, context (``[19:16]``) of swap-out and swap-in
+``[7:0]``    argument    slot mask of release, setting of configuration write, select of status read
+============ =========== =============================================================
+
+All other bits are ignored.
+
+============ ============== ==============================================================================
+opcode       name           operation
+============ ============== ==============================================================================
+``0x0``      no operation   responds with status OK
+``0x1``      checkpoint     copies the thread's register values into their shadows and spills the architectural ones to a slot
+``0x2``      abort          sets the select bit of every entry of the thread
+``0x3``      restore        writes the thread's architectural entries from a slot
+``0x4``      release        clears the valid bit of every slot of the thread that the mask names
+``0x5``      swap-out       stores the thread's architectural registers in a parked context
+``0x6``      swap-in        writes the thread's architectural entries from a parked context
+``0x7``      configuration  ``argument[0]`` sets the restore priority: 0 background, 1 foreground
+``0x8``      BIST start     runs March C- on all ten macros
+``0x9``      status read    returns state selected by ``argument[1:0]``
+others                      responds with status bad opcode and has no effect
+============ ============== ==============================================================================
+
+Response word
+~~~~~~~~~~~~~
+
+============ =========== ===============================================================
+bits         field       use
+============ =========== ===============================================================
+``[31:28]``  opcode      the command's opcode
+``[27:24]``  status      see below
+``[23:0]``   data        command-specific, zero where nothing is listed
+============ =========== ===============================================================
+
+============ ======================= ============================================================
+status       name                    cause
+============ ======================= ============================================================
+``0x0``      OK
+``0x1``      bad opcode              opcode ``0xA`` to ``0xF``
+``0x2``      empty slot              restore of a slot that is not valid
+``0x3``      no shadow               abort while the thread's shadow holds no valid checkpoint
+``0x4``      empty context           swap-in of a context that is not parked
+``0x5``      BIST refused            BIST start while any slot of either thread is valid or any context is parked
+``0x6``      bad select              status read with ``argument[7:2]`` not zero
+============ ======================= ============================================================
+
+A command that fails has no effect other than its response.
+
+Checkpoint state
+~~~~~~~~~~~~~~~~
+
+For each thread the block keeps eight slot valid bits, the newest slot (a 3-bit pointer) and a shadow-valid flag. The block also keeps a parked bit for each of the sixteen contexts, and the restore priority. Reset clears every valid, shadow-valid and parked bit, sets each newest pointer to 7 and selects background priority.
+
+Checkpoint of thread t
+  Takes slot (newest + 1) mod 8. Every entry of t, speculative ones included, copies its value into its shadow, so an entry whose select bit is set keeps its shadow. The eight architectural shadows of every bank are then spilled into the slot in the background. The slot becomes valid and newest, and the shadow becomes valid. Because slots are taken in ring order, a checkpoint into a full table overwrites the oldest slot. Response data: ``[3]`` set if the slot was valid before, ``[2:0]`` the slot.
+
+Abort of thread t
+  Sets the select bit of every entry of t, so every entry reads its shadow. With the shadow not valid, it fails with status no shadow. The shadow stays valid, so a second abort has the same effect.
+
+Restore of thread t from slot s
+  Writes the eight architectural entries of t in every bank from slot s, as writes that clear the select bits. Speculative entries are not changed. If s is not the newest slot, the shadow-valid flag is cleared, because the shadow then holds a later checkpoint than the restored one. The response comes when every bank has written all eight words.
+
+Release of thread t
+  Clears the valid bit of every slot of t whose bit is set in ``argument``. The newest pointer and the shadow-valid flag are not changed.
+
+Swap-out of thread t to context c
+  Stores the values of the eight architectural registers of t (32 registers, over all banks) in context c and marks c parked. A parked context is overwritten. Response data: ``[0]`` set if c was parked before.
+
+Swap-in of thread t from context c
+  Writes the eight architectural entries of t in every bank from context c, as writes that clear the select bits, and frees c. It clears every slot valid bit and the shadow-valid flag of t, because they belong to the context that was swapped out. With c not parked, it fails with status empty context.
+
+Configuration write
+  Sets the restore priority. In background priority a restore word takes a bank's write port only in a cycle in which no write is granted to that bank. Once a word has waited 16 cycles, no write is granted to that bank for one cycle, so every background restore ends. In foreground priority ``wrN_ready`` is low for the whole restore.
+
+BIST start
+  Runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) on all ten macros at once on ``clk``. The response comes when the test ends, with the fail bits as data. Reads and writes go on during BIST, because they do not use the macros. Every slot is empty and every context free during the test, so no operation needs the macros.
+
+Status read
+  ``argument[1:0]`` selects the data.
+
+  ======== =============================================================================================
+  select   data
+  ======== =============================================================================================
+  0        ``[21:12]`` pass bit of each macro, ``[11]`` BIST busy, ``[10]`` BIST done, ``[9:0]`` fail bit of each macro
+  1        thread 0: ``[11]`` shadow valid, ``[10:8]`` newest slot, ``[7:0]`` slot valid bits
+  2        thread 1, as select 1
+  3        ``[16]`` restore priority, ``[15:0]`` parked bit of each context
+  ======== =============================================================================================
+
+  Macro m is the checkpoint macro of bank m/2 for thread m mod 2 (m = 0 to 7), and the context macros are 8 (contexts 0 to 7) and 9 (contexts 8 to 15). A pass bit is set once BIST is done with no fail in that macro. Fail and pass bits hold until the next BIST start or reset.
+
+Command interlocks
+~~~~~~~~~~~~~~~~~~
+
+The block executes one command at a time, and ``cmd_ready`` is low from the acceptance of a command until its response has been taken. It is also low while a command cannot start at once:
+
+============================================== ==================================================================
+command                                        ``cmd_ready`` is low while
+============================================== ==================================================================
+checkpoint                                     the spill of the previous checkpoint (either thread) has not read all eight shadows
+restore                                        a spill is still writing its slot
+swap-out, swap-in, BIST start                  a spill is in progress
+any                                            a command is in progress or its response has not been taken
+any                                            ``rst_n`` or the reset pipeline behind it is active
+============================================== ==================================================================
+
+``cmd_ready`` does not depend on the command offered, so it is low for every command while a spill is in progress. A spill ends at most ten cycles after its checkpoint's flash copy.
+
+No command is accepted during BIST, because BIST start holds ``cmd_ready`` low until its response is taken.
+
+Timing of commands
+~~~~~~~~~~~~~~~~~~
+
+Without contention the response of a restore comes at most 14 cycles after the command's acceptance (the bench reports ``restore_cycles``). A checkpoint or abort responds once every older read and write has taken effect and its flash copy or select update is done.
+
+Resets
+------
+
+``rst_n`` resets the core. It passes through a two-stage synchronizer on ``clk`` and a pipeline stage into each bank. While ``rst_n`` is low and for the cycles that the reset needs to pass through, every ``ready`` and ``valid`` output is low. ``rst_n`` must be held low for at least 8 cycles of ``clk``. The first request can be offered in the first cycle after ``rst_n`` rises, and is accepted once ``ready`` rises. ``ready`` rises no later than 4 cycles after ``rst_n`` rises.
+
+A core reset clears every select bit, all command and checkpoint state, the read and write pipelines, the response buffers and the BIST state. Requests that were accepted and not yet answered are lost. Register contents, checkpoint slots and parked contexts keep whatever they held, but after reset no slot is valid and no context is parked.
+
+``test_rst_n`` resets the shift-clock generator alone. It passes through a two-stage synchronizer on ``test_clk`` and must be held low for at least 8 cycles of ``test_clk``. It has no effect on functional operation, and ``rst_n`` has none on the generator.
+
+Scan
+----
+
+Scan is used with ``test_mode`` high. ``test_clk`` runs at 625 MHz, and the generator divides it into frames of five cycles (8 ns). ``scan_frame`` is high during the first ``test_clk`` cycle of each frame, so the tester can align to the frame. In shift, the five shift groups (banks 0 to 3, then the top) each pulse once a frame, 1.6 ns apart, in that order. In capture, all five pulse at the start of the frame.
+
+``scan_en`` is sampled at the start of each frame. At each change between shift and capture the generator keeps every group's clock off for one whole frame, and the internal scan enable changes only at the start of that frame, so no group ever sees a changing scan enable in a frame in which it pulses. Every shift run therefore starts with bank 0's pulse, and the first pulse after a capture unloads every captured bit.
+
+Scan inputs are sampled, and scan outputs change, within 3.2 ns of the start of the frame in which their group pulses. The chain description at hand-off gives the length, the order and the lockup latches of each of the 16 chains.
