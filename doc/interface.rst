@@ -133,7 +133,7 @@ two writes of the same register accepted in different cycles                   t
 checkpoint or abort accepted in cycle c, and any read or write                 requests accepted before c are ordered before it, those accepted in c or later after it
 restore, and a read or write of the restored thread's architectural registers  the order is free for each entry until the restore's response
 swap-in, and a read of the thread's architectural registers                    the order is free for each entry until the swap-in's response
-swap-out                                                                       stores the values left by every write accepted before the command, and by none accepted later
+swap-out                                                                       stores the values left by every write accepted before the command's cycle, and by none accepted in that cycle or later
 ============================================================================== =====================================================================
 
 A checkpoint or abort waits for every read and write accepted before it to take effect, and holds every read and write accepted in its own cycle or later until its own effect is complete. It holds requests of both threads. A restore, swap-in or swap-out waits until every write accepted before it has landed. Writes of the restored thread's architectural registers during a restore, and reads during a restore or swap-in, are not checked by the bench, because their outcome is free.
@@ -220,7 +220,7 @@ Swap-in of thread t from context c
   Writes the eight architectural entries of t in every bank from context c, as writes that clear the select bits, and frees c. It clears every slot valid bit and the shadow-valid flag of t, because they belong to the context that was swapped out. With c not parked, it fails with status empty context.
 
 Configuration write
-  Sets the restore priority. In background priority a restore word takes a bank's write port only in a cycle in which no write is granted to that bank. Once a word has waited 16 cycles, no write is granted to that bank for one cycle, so every background restore ends. In foreground priority ``wrN_ready`` is low for the whole restore.
+  Sets the restore priority. In background priority a restore word takes a bank's write port only in a cycle in which no write is granted to that bank. Once a word has waited 16 cycles, no write is granted to that bank for one cycle, so every background restore ends. Under continuous writes to its banks a background restore responds within 154 cycles of its acceptance. In foreground priority ``wrN_ready`` is low for the whole restore.
 
 BIST start
   Runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) on all ten macros at once on ``clk``. The response comes when the test ends, with the fail bits as data. Reads and writes go on during BIST, because they do not use the macros. Every slot is empty and every context free during the test, so no operation needs the macros.
@@ -277,6 +277,10 @@ Scan
 
 Scan is used with ``test_mode`` high. ``test_clk`` runs at 625 MHz, and the generator divides it into frames of five cycles (8 ns). ``scan_frame`` is high during the first ``test_clk`` cycle of each frame, so the tester can align to the frame. In shift, the five shift groups (banks 0 to 3, then the top) each pulse once a frame, 1.6 ns apart, in that order. In capture, all five pulse at the start of the frame.
 
-``scan_en`` is sampled at the start of each frame. At each change between shift and capture the generator keeps every group's clock off for one whole frame, and the internal scan enable changes only at the start of that frame, so no group ever sees a changing scan enable in a frame in which it pulses. Every shift run therefore starts with bank 0's pulse, and the first pulse after a capture unloads every captured bit.
+``scan_en`` is sampled at the start of each frame. When the value sampled at the start of frame F differs from the mode in force, frame F still runs in the old mode, frame F+1 is blank (no group pulses, and the internal scan enable changes at its start), and frame F+2 runs in the new mode. No group therefore sees a changing scan enable in a frame in which it pulses. Every shift run starts with bank 0's pulse, and the first pulse after a capture unloads every captured bit.
 
-Scan inputs are sampled, and scan outputs change, within 3.2 ns of the start of the frame in which their group pulses. The chain description at hand-off gives the length, the order and the lockup latches of each of the 16 chains.
+After ``test_rst_n`` rises, the generator starts in the last state of a frame, so ``scan_frame`` first rises one ``test_clk`` cycle after the synchronized reset ends. The first frame after the reset pulses no group.
+
+A frame runs in shift only if ``scan_en`` was high at the starts of the two frames before it, and in capture only if it was low at both. Otherwise it is blank, so one capture frame needs ``scan_en`` low at two successive frame starts.
+
+Every chain enters the top's shift group first and leaves through bank c/4, so ``scan_in[c]`` is sampled by the top's pulse, 6.4 ns after the rising edge of ``scan_frame``, and ``scan_out[c]`` changes after the pulse of bank c/4, 1.6 x (c/4) ns after that edge. ``scan_in`` and ``scan_en`` may change only within 3.2 ns after the rising edge of ``scan_frame``. The chain description at hand-off gives the length, the order, the lockup latches and the inversion of each of the 16 chains.
