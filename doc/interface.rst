@@ -266,7 +266,7 @@ Without contention the response of a restore comes at most 14 cycles after the c
 Resets
 ------
 
-``rst_n`` resets the core. It passes through a two-stage synchronizer on ``clk`` and a pipeline stage into each bank. While ``rst_n`` is low and for the cycles that the reset needs to pass through, every ``ready`` and ``valid`` output is low. ``rst_n`` must be held low for at least 8 cycles of ``clk``. The first request can be offered in the first cycle after ``rst_n`` rises, and is accepted once ``ready`` rises. ``ready`` rises no later than 4 cycles after ``rst_n`` rises.
+``rst_n`` resets the core. It passes through a two-stage synchronizer on ``clk`` and a pipeline stage into each bank. The reset reaches the logic three cycles after ``rst_n`` falls. From then until the reset has passed through the pipeline after ``rst_n`` rises, every ``ready`` and ``valid`` output is low, so no port accepts a transfer while the logic behind it is in reset. A request accepted in the three cycles after ``rst_n`` falls is lost with the rest. ``rst_n`` must be held low for at least 8 cycles of ``clk``. The first request can be offered in the first cycle after ``rst_n`` rises, and is accepted once ``ready`` rises. ``ready`` rises no later than 4 cycles after ``rst_n`` rises.
 
 A core reset clears every select bit, all command and checkpoint state, the read and write pipelines, the response buffers and the BIST state. Requests that were accepted and not yet answered are lost. Register contents, checkpoint slots and parked contexts keep whatever they held, but after reset no slot is valid and no context is parked.
 
