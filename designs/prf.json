@@ -60,7 +60,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=ordering",
+      "+test=checkpoint",
+      "+test=swap",
+      "+test=bist",
+      "+test=reset",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

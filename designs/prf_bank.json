@@ -49,7 +49,15 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=ordering",
+      "+test=checkpoint",
+      "+test=swap",
+      "+test=bist",
+      "+test=reset",
+      "+test=scan"
     ]
   },
   "spec": "doc/partition.rst",
