@@ -1,0 +1,119 @@
+include flow/common.mk
+
+BANK := $(BUILD)/prf_bank
+TOP := $(BUILD)/prf
+RTL := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: ci all synth-bank place-bank views-bank check-bank synth-top place-top check-top band-tracks ci-flow signoff clean
+
+all: check-bank check-top
+
+# synthesis in ORFS, one level at a time
+# $(1) level, $(2) its RTL
+define synth_rules
+$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil: FORCE
+	@$$(STAGE) $(BUILD)/$(1)/stamps/canonical.sha256 --log $(BUILD)/$(1)/logs/canonical.log \
+	  --inputs $(2) flow/$(1)/config.mk flow/synth.mk flow/common.mk flow/scripts/synth_blackboxes.tcl \
+	  --env VERILOG_FILES SDC_FILE \
+	  --outputs $$@ \
+	  -- $$(call ORFS,$(1)) do-yosys-canonicalize
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil FORCE
+	@$$(STAGE) $(BUILD)/$(1)/stamps/synth.sha256 --log $(BUILD)/$(1)/logs/synth.log \
+	  --inputs $$< flow/$(1)/config.mk flow/synth.mk flow/common.mk \
+	  --outputs $$@ \
+	  -- sh -c '$$(call ORFS,$(1)) do-yosys && cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@ \
+	    && cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/synth_stat.txt'
+endef
+
+# physical stages in openroad, each from the previous stage's database
+# $(1) level, $(2) stage, $(3) script, $(4) previous stage, $(5) more inputs
+define stage_rule
+$(BUILD)/$(1)/$(2).odb: $(4) $$(VIEWS_$(1)) FORCE
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) \
+	  $$(STAGE) $(BUILD)/$(1)/stamps/$(2).sha256 --log $(BUILD)/$(1)/logs/$(2).log \
+	  --inputs $(4) flow/scripts/$(3).tcl flow/scripts/open.tcl flow/$(1)/settings.tcl $$(VIEWS_$(1)) $(5) \
+	  --outputs $$@ \
+	  -- $$(OPENROAD) flow/scripts/$(3).tcl
+endef
+
+SDC_prf_bank ?= constraints/prf_bank.sdc
+SDC_prf ?= constraints/prf.sdc
+BANK_VIEWS := $(BANK)/views/prf_bank.lef $(BANK)/views/prf_bank_ss.lib $(BANK)/views/prf_bank_tt.lib $(BANK)/views/prf_bank_ff.lib
+
+# the top reads the bank's views in every stage
+VIEWS_prf := $(BANK_VIEWS)
+
+$(eval $(call synth_rules,prf_bank,$(RTL)))
+$(eval $(call synth_rules,prf,$(RTL)))
+
+$(eval $(call stage_rule,prf_bank,scan,scan_swap,$(BANK)/1_synth.v,))
+$(eval $(call stage_rule,prf_bank,floorplan,floorplan_bank,$(BANK)/scan.odb,))
+$(eval $(call stage_rule,prf_bank,pins,pins_bank,$(BANK)/floorplan.odb,))
+$(eval $(call stage_rule,prf_bank,macros,macros_bank,$(BANK)/pins.odb,))
+$(eval $(call stage_rule,prf_bank,tap,tap,$(BANK)/macros.odb,))
+$(eval $(call stage_rule,prf_bank,pdn,pdn_bank,$(BANK)/tap.odb,))
+$(eval $(call stage_rule,prf_bank,global_place,global_place,$(BANK)/pdn.odb,$(SDC_prf_bank)))
+$(eval $(call stage_rule,prf_bank,resize,resize,$(BANK)/global_place.odb,$(SDC_prf_bank)))
+$(eval $(call stage_rule,prf_bank,placed,detail_place,$(BANK)/resize.odb,$(SDC_prf_bank)))
+
+$(eval $(call stage_rule,prf,scan,scan_swap,$(TOP)/1_synth.v,))
+$(eval $(call stage_rule,prf,floorplan,floorplan_top,$(TOP)/scan.odb,))
+$(eval $(call stage_rule,prf,pins,pins_top,$(TOP)/floorplan.odb,))
+$(eval $(call stage_rule,prf,macros,macros_top,$(TOP)/pins.odb,))
+$(eval $(call stage_rule,prf,tap,tap,$(TOP)/macros.odb,))
+$(eval $(call stage_rule,prf,pdn,pdn_top,$(TOP)/tap.odb,))
+$(eval $(call stage_rule,prf,global_place,global_place,$(TOP)/pdn.odb,$(SDC_prf)))
+$(eval $(call stage_rule,prf,resize,resize,$(TOP)/global_place.odb,$(SDC_prf)))
+$(eval $(call stage_rule,prf,placed,detail_place,$(TOP)/resize.odb,$(SDC_prf)))
+
+# bank views for the top, one corner a session
+$(BANK)/views/prf_bank.lef: $(BANK)/placed.odb FORCE
+	@LEVEL=prf_bank BUILD_DIR=$(BANK) \
+	  $(STAGE) $(BANK)/stamps/abstract.sha256 --log $(BANK)/logs/abstract.log \
+	  --inputs $< flow/scripts/abstract.tcl flow/scripts/open.tcl flow/prf_bank/settings.tcl \
+	  --outputs $@ \
+	  -- $(OPENROAD) flow/scripts/abstract.tcl
+
+$(BANK)/views/prf_bank_%.lib: $(BANK)/placed.odb FORCE
+	@LEVEL=prf_bank BUILD_DIR=$(BANK) SDC=$(SDC_prf_bank) CORNER=$* \
+	  $(STAGE) $(BANK)/stamps/model_$*.sha256 --log $(BANK)/logs/model_$*.log \
+	  --inputs $< $(SDC_prf_bank) flow/scripts/timing_model.tcl flow/scripts/open.tcl flow/prf_bank/settings.tcl \
+	  --env CORNER --outputs $@ \
+	  -- $(OPENROAD) flow/scripts/timing_model.tcl
+
+# floorplan and scan targets, on every run
+CHECK = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) ODB=$(2) $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+check-bank: $(BANK)/placed.odb
+	@$(call CHECK,prf_bank,$<)
+
+check-top: $(TOP)/placed.odb
+	@$(call CHECK,prf,$<)
+
+# east-west tracks against demand at cuts through the top's band
+band-tracks: $(TOP)/placed.odb
+	@LEVEL=prf BUILD_DIR=$(TOP) ODB=$< $(OPENROAD) flow/scripts/band_tracks.tcl
+
+synth-bank: $(BANK)/1_synth.v
+place-bank: $(BANK)/placed.odb
+views-bank: $(BANK_VIEWS)
+synth-top: $(TOP)/1_synth.v
+place-top: $(TOP)/placed.odb
+
+# CI: the bank through global placement, with its floorplan check
+ci-flow: $(BANK)/global_place.odb
+	@PLACEMENT=global $(call CHECK,prf_bank,$<)
+
+# everything that CI runs, with a closing count of passed and failed steps
+ci:
+	@bash flow/scripts/ci.sh
+
+signoff:
+	@echo "make signoff is not implemented yet: the flow ends at placement" >&2
+	@exit 1
+
+clean:
+	rm -rf $(BANK) $(TOP)
+
+FORCE:

@@ -1,0 +1,49 @@
+set top prf
+
+# libraries, with the bank's own views
+set bank_views [file dirname $build]/prf_bank/views
+set macro_lefs [list $platform/lef/fakeram7_64x256.lef $bank_views/prf_bank.lef]
+set macro_libs [dict create \
+  SS [list $platform/lib/NLDM/fakeram7_64x256.lib $bank_views/prf_bank_ss.lib] \
+  TT [list $platform/lib/NLDM/fakeram7_64x256.lib $bank_views/prf_bank_tt.lib] \
+  FF [list $platform/lib/NLDM/fakeram7_64x256.lib $bank_views/prf_bank_ff.lib]]
+
+# floorplan
+set die_height 130.0
+set core_margin 2.16
+set bank_channel 10.0
+set ram_channel 16.0
+set macro_halo 2.16
+
+# pins, every other port on the north edge in the issue cluster's order
+set north_layer M5
+set west_layer M4
+set west_ports {rst_n test_rst_n test_clk test_mode scan_en scan_in scan_out scan_frame}
+set north_groups {
+  rd0 rd1 wr0 rd2 rd3 wr1
+  clk cmd rsp
+  rd4 rd5 wr2 rd6 rd7 wr3
+}
+
+# routing and power
+set max_routing_layer M7
+set supply_pin_layer M9
+set bump_pitch 50.0
+
+# check_setup findings accepted at this level: header, items, reason
+set accepted_findings {
+  "*input ports missing set_input_delay*" {rst_n test_rst_n test_mode}
+  "the resets are asynchronous and bound by set_max_delay, and test_mode is static"
+  "*register/latch pins with multiple clocks*" {*}
+  "behind the clock multiplexers every register sees clk and a shift clock, made exclusive in the flow's mode"
+  "*unconstrained endpoints*" {u_reset_sync/stage1* u_shift_clock_gen/u_reset_sync/stage1*}
+  "the synchronizers' first stages, timed by the resets' set_max_delay, which check_setup does not count"
+}
+
+# placement
+set place_density 0.60
+
+# scan
+# The shift-clock generator runs on test_clk and is not shifted by its own clocks.
+set scan_excluded {u_shift_clock_gen/*}
+set scan_chains 0

@@ -1,0 +1,33 @@
+set top prf_bank
+
+# libraries
+set macro_lefs [list $platform/lef/fakeregfile_64x64.lef]
+set macro_libs [dict create \
+  SS [list $platform/lib/NLDM/fakeregfile_64x64.lib] \
+  TT [list $platform/lib/NLDM/fakeregfile_64x64.lib] \
+  FF [list $platform/lib/NLDM/fakeregfile_64x64.lib]]
+
+# floorplan
+set utilization 0.54
+set aspect_ratio 1.5
+set core_margin 2.16
+set macro_halo 2.16
+
+# pins, every other port on the north edge
+set north_layer M5
+set west_layer M4
+set west_ports {scan_in scan_en clk scan_out}
+
+# routing and power
+set max_routing_layer M6
+set supply_pin_layer M6
+
+# check_setup findings accepted at this level
+set accepted_findings {}
+
+# placement
+set place_density 0.62
+
+# scan, stitched later
+set scan_excluded {}
+set scan_chains 0

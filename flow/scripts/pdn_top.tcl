@@ -1,0 +1,43 @@
+source flow/scripts/open.tcl
+read_libraries
+open_stage tap
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails and M5 and M6 straps as in the bank, M7 straps over the whole
+# block, and M8 and M9 from the bumps, which alternate VDD and VSS at the
+# bump pitch. Top straps are pins, for the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+set half_pitch [expr {$bump_pitch / 2}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$half_pitch - 1.6}] -pitch $bump_pitch -offset [expr {$half_pitch / 2}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$half_pitch - 1.6}] -pitch $bump_pitch -offset [expr {$half_pitch / 2}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays break the deck's cut spacing above M6.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# bank supply pins on M6 join the M7 straps
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells prf_bank
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.08
+
+# the context RAMs' M4 rails join the M5 straps that cross them
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeram7_64x256 \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid rams -layers {M4 M5}
+
+pdngen
+
+check_supplies
+save_stage pdn

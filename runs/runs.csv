@@ -1,0 +1,15 @@
+run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,result
+stub,prf_bank,placed,417.0,0.0,18.5,-,-,3357,23239,flow brought up on a stub of the bank's ports in the build folder; not the design
+bank-1,prf_bank,placed,149.1,0.0,28.7,-,-,3232,22970,floorplan check failed: SLVT 29.8% of cells
+top-1,prf,synthesis,-,-,-,-,-,-,-,slang stopped: unknown module fakeregfile_64x64 in the bank's RTL
+top-2,prf,synthesis,-,-,-,-,-,-,-,openroad could not read the netlist (STA-0171): parameters on the black-box banks
+top-3,prf,pdn,-,-,-,-,-,-,-,global placement stopped: check_setup not clean
+top-4,prf,placed,3.7,0.0,38.9,-,-,4318,38121,floorplan check failed: SLVT 29.7% of cells
+bank-2,prf_bank,placed,140.0,0.0,28.7,-,-,3242,23023,all floorplan checks pass; SLVT 0.0%
+top-5,prf,placed,0.6,0.0,38.7,-,-,4348,38476,all floorplan checks pass; SLVT 0.5%
+ci-unconstrained,prf_bank,pdn,-,-,-,-,-,-,-,global placement refused: 198 unconstrained endpoints (bad SDC copy)
+ci-nomatch,prf_bank,pdn,-,-,-,-,-,-,-,global placement refused: port 'mnt_swap_dta*' not found (bad SDC copy)
+ci-macro,prf_bank,pdn,-,-,-,-,-,-,-,global placement refused: checkpoint macros overlap (edited database)
+ci-supply,prf_bank,pdn,-,-,-,-,-,-,-,global placement refused: supply pin _09374_/VDD unconnected (edited database)
+check-moved,prf_bank,placed,-,-,-,-,-,-,-,floorplan check failed 3 items on a copy with the east macro moved
+ci-keepout,prf_bank,global_place,140.6,0.0,28.7,-,-,-,-,ci-flow check failed: 128 tie cells inside a macro halo before legalization
