@@ -4,7 +4,7 @@ BANK := $(BUILD)/prf_bank
 TOP := $(BUILD)/prf
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: ci all synth-bank place-bank views-bank check-bank synth-top place-top check-top band-tracks ci-flow signoff clean
+.PHONY: ci pictures all synth-bank place-bank views-bank check-bank synth-top place-top check-top band-tracks ci-flow signoff clean
 
 all: check-bank check-top
 
@@ -104,6 +104,14 @@ place-top: $(TOP)/placed.odb
 # CI: the bank through global placement, with its floorplan check
 ci-flow: $(BANK)/global_place.odb
 	@PLACEMENT=global $(call CHECK,prf_bank,$<)
+
+# layout pictures for the README and the run records
+doc/images/%_placed.png: $(BUILD)/%/placed.odb flow/scripts/layout_boxes.tcl flow/scripts/layout_picture.py
+	@ODB=$< BOXES=$(BUILD)/$*/placed.boxes $(OPENROAD) flow/scripts/layout_boxes.tcl > $(BUILD)/$*/logs/picture.log
+	@klayout -zz -r flow/scripts/layout_picture.py -rd boxes=$(BUILD)/$*/placed.boxes -rd png=$@ \
+	  -rd width=$(if $(filter prf_bank,$*),450,900) >> $(BUILD)/$*/logs/picture.log
+
+pictures: doc/images/prf_placed.png doc/images/prf_bank_placed.png
 
 # everything that CI runs, with a closing count of passed and failed steps
 ci:
