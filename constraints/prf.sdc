@@ -196,9 +196,10 @@ if {$mode in {func bist}} {
 if {$mode in {capture impl}} {
   set_input_delay -clock shift_clk_frame -max 3200 [get_ports scan_en]
   set_input_delay -clock shift_clk_frame -min 0 [get_ports scan_en]
-  # scan_en is sampled five test_clk cycles after the frame start
+  # scan_en is sampled five test_clk cycles after the frame start, proved by
+  # tests/formal/scan_en_sampling.sby
   set_multicycle_path -setup -end 5 -from [get_ports scan_en]
-  # hold stays on the frame start
+  # hold stays on the frame start, proved by tests/formal/scan_en_sampling.sby
   set_multicycle_path -hold -end 4 -from [get_ports scan_en]
 }
 
@@ -211,9 +212,10 @@ if {$mode in {func bist}} {
 } else {
   set_output_delay -clock shift_clk_frame -max 3200 [get_ports scan_frame]
   set_output_delay -clock shift_clk_frame -min 0 [get_ports scan_frame]
-  # each change is four test_clk cycles ahead of the next frame start
+  # each change is four test_clk cycles ahead of the next frame start, proved
+  # by tests/formal/scan_frame_edges.sby
   set_multicycle_path -setup -start 4 -to [get_ports scan_frame]
-  # hold stays on the frame start
+  # hold stays on the frame start, proved by tests/formal/scan_frame_edges.sby
   set_multicycle_path -hold -start 3 -to [get_ports scan_frame]
 }
 

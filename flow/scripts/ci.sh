@@ -28,6 +28,9 @@ step() {
 # function: lock, design, bench on the RTL, coverage and mutants
 step function signoff run signoff/prf.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/function"
 
+# proofs behind the scan-frame multicycle paths
+step formal bash tests/formal/run.sh
+
 # the bank through placement, with its floorplan and scan check at global placement
 step bank_flow make --no-print-directory ci-flow
 step bank_placed make --no-print-directory check-bank views-bank

@@ -1,0 +1,18 @@
+module ICGx1_ASAP7_75t_R (
+  input logic CLK,
+  input logic ENA,
+  input logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // latch open while CLK is low, as in the cell's statetable
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
