@@ -38,7 +38,7 @@ Testbench runs are named by their ``+test`` argument. A run marked open does not
      - high
      - ``scan_en`` fell 3.2 ns into a frame, after groups 0 to 2 had shifted and before groups 3 and 4, so every chain loaded wrongly. Case analysis held ``scan_en`` in both scan modes, so no timing check saw it.
      - The generator samples ``scan_en`` at a frame boundary and gives a blank frame at each change. The scan enable is free in capture and timed there.
-     - Scan shift simulation with ``scan_en`` changing at random points of a frame (open, the script is not written yet). ``+test=scan``. Sign-off timing in capture (open, no routed design yet).
+     - Proofs ``tests/formal/scan_en_sampling.sby`` and ``frame_rules.sby`` (``scan_en`` matters only at the frame-start sample, and a blank frame follows each change). Scan shift simulation with ``scan_en`` changing at random points of a frame (open, the script is not written yet). ``+test=scan``. Sign-off timing in capture (open, no routed design yet).
    * - DR-6
      - high
      - After a capture, shifting resumed mid-frame. The top pulsed at 6.4 ns before bank 0 at 8.0 ns, so the top's captured bit was never unloaded, and every timing check stayed clean.
@@ -83,7 +83,7 @@ Testbench runs are named by their ``+test`` argument. A run marked open does not
      - high
      - ``scan_en`` fell during the last shift frame. The groups that pulse late in that frame saw it low and took functional data, which corrupted the load.
      - The internal scan enable is the generator's register and changes only at the start of the blank frame.
-     - Scan shift simulation (open, the script is not written yet). Timing of that register in shift and capture (open, no routed design yet).
+     - Proof ``tests/formal/frame_rules.sby``: the internal scan enable changes only at the start of a frame with no pulses. Scan shift simulation (open, the script is not written yet). Timing of that register in shift and capture (open, no routed design yet).
    * - SR-2
      - high
      - A read accepted after an abort could return the active value while the abort was still waiting for older writes.
