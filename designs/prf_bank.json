@@ -56,6 +56,7 @@
       "+test=checkpoint",
       "+test=swap",
       "+test=bist",
+      "+test=bist +ram_fault=u_ctx_ram1:0:255:1,u_bank0.u_ckpt_ram0:37:42:0",
       "+test=reset",
       "+test=scan"
     ]

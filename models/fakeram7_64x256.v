@@ -9,12 +9,62 @@ module fakeram7_64x256 (
 
   reg [255:0] mem [0:63];
 
+  // fault hook for BIST runs
+  // +ram_fault=INSTANCE:ADDRESS:BIT:VALUE forces one bit of every read of ADDRESS in a model whose
+  // path contains INSTANCE. Faults of other models may follow after commas.
+  reg fault_on;
+  reg [5:0] fault_address;
+  reg [7:0] fault_bit;
+  reg fault_value;
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin : fault_hook
+    string spec;
+    string path;
+    string field [4];
+    int count;
+    fault_on = 1'b0;
+    fault_address = 6'd0;
+    fault_bit = 8'd0;
+    fault_value = 1'b0;
+    if ($value$plusargs("ram_fault=%s", spec)) begin
+      path = $sformatf("%m");
+      count = 0;
+      for (int i = 0; i <= spec.len(); i++) begin
+        if (i == spec.len() || spec[i] == ",") begin
+          if (count == 3 && field[0].len() > 0 && contains(path, field[0]) && !fault_on) begin
+            fault_on = 1'b1;
+            fault_address = field[1].atoi();
+            fault_bit = field[2].atoi();
+            fault_value = field[3].atoi();
+          end
+          count = 0;
+          for (int f = 0; f < 4; f++)
+            field[f] = "";
+        end else if (spec[i] == ":") begin
+          if (count < 3)
+            count++;
+        end else
+          field[count] = {field[count], spec.substr(i, i)};
+      end
+    end
+  end
+
   // single port: a write leaves rd_out unchanged, a read loads it
   always @(posedge clk) begin
     if (ce_in && we_in)
       mem[addr_in] <= wd_in;
-    if (ce_in && !we_in)
+    if (ce_in && !we_in) begin
       rd_out <= mem[addr_in];
+      if (fault_on && addr_in == fault_address)
+        rd_out[fault_bit] <= fault_value;
+    end
   end
 
 endmodule

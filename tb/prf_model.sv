@@ -37,7 +37,11 @@ package prf_model_pkg;
     logic [9:0] bist_fail;
     bit bist_done;
 
+    // macros that the run makes faulty, kept through resets
+    logic [9:0] faulty;
+
     function new();
+      faulty = '0;
       power_up();
     endfunction
 
@@ -290,8 +294,8 @@ package prf_model_pkg;
           if (any_slot_valid() || any_parked())
             status = ST_BIST_REFUSED;
           else begin
-            bist_pass = '1;
-            bist_fail = '0;
+            bist_pass = ~faulty;
+            bist_fail = faulty;
             bist_done = 1;
             data = {14'b0, bist_fail};
             // march c- leaves every macro word overwritten

@@ -322,6 +322,69 @@ module prf_tb;
     return word;
   endfunction
 
+  // macros that +ram_fault makes faulty, as BIST fail bits
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit is_number(string text);
+    if (text.len() == 0)
+      return 0;
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] < "0" || text[i] > "9")
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int fault_macro(string path);
+    int bank = -1;
+    int thread = -1;
+    for (int m = 0; m < 2; m++)
+      if (contains(path, $sformatf("u_ctx_ram%0d", m)))
+        return 8 + m;
+    for (int b = 0; b < 4; b++)
+      if (contains(path, $sformatf("u_bank%0d", b)))
+        bank = b;
+    for (int t = 0; t < 2; t++)
+      if (contains(path, $sformatf("u_ckpt_ram%0d", t)))
+        thread = t;
+    return bank < 0 || thread < 0 ? -1 : 2 * bank + thread;
+  endfunction
+
+  function automatic logic [9:0] fault_mask();
+    string spec;
+    string field [4];
+    int count = 0;
+    int macro;
+    logic [9:0] mask = '0;
+    if (!$value$plusargs("ram_fault=%s", spec))
+      return mask;
+    for (int i = 0; i <= spec.len(); i++) begin
+      if (i == spec.len() || spec[i] == ",") begin
+        macro = fault_macro(field[0]);
+        if (count != 3 || macro < 0 || !is_number(field[1]) || !is_number(field[2]) || !is_number(field[3]) ||
+            field[1].atoi() > 63 || field[2].atoi() >= (macro >= 8 ? 256 : 64) || field[3].atoi() > 1)
+          fail($sformatf("+ram_fault entry %s:%s:%s:%s names no macro, address, bit and value", field[0], field[1],
+                         field[2], field[3]));
+        else if (mask[macro])
+          fail($sformatf("+ram_fault names macro %0d twice", macro));
+        else
+          mask[macro] = 1'b1;
+        count = 0;
+        for (int f = 0; f < 4; f++)
+          field[f] = "";
+      end else if (spec[i] == ":") begin
+        if (count < 3)
+          count++;
+      end else
+        field[count] = {field[count], spec.substr(i, i)};
+    end
+    return mask;
+  endfunction
+
   function automatic void clear_stats();
     reads_accepted = 0;
     writes_accepted = 0;
@@ -1102,6 +1165,7 @@ module prf_tb;
     int unsigned bound;
     int unsigned restore_worst = 0;
     int unsigned accepted;
+    int unsigned fewest;
     int thread;
     logic [2:0] slot;
 
@@ -1135,27 +1199,49 @@ module prf_tb;
     end
 
     // eight ports on one bank, continuously
-    traffic = TRAFFIC_RANDOM;
-    for (int p = 0; p < 8; p++) begin
-      read_percent[p] = 100;
-      read_bank[p] = 2;
+    fewest = '1;
+    for (int b = 0; b < 4; b++) begin
+      traffic = TRAFFIC_RANDOM;
+      for (int p = 0; p < 8; p++) begin
+        read_percent[p] = 100;
+        read_bank[p] = b;
+      end
+      clear_stats();
+      ticks(8);
+      accepted = reads_accepted;
+      ticks(120);
+      accepted = reads_accepted - accepted;
+      stop_traffic("eight ports streaming on one bank");
+      if (latency_max > 7)
+        fail($sformatf("eight ports streaming on bank %0d: a read took %0d cycles", b, latency_max));
+      if (ready_low_max > 3)
+        fail($sformatf("eight ports streaming on bank %0d: a port waited %0d cycles for a grant", b, ready_low_max + 1));
+      if (latency_max > worst)
+        worst = latency_max;
+      if (accepted < fewest)
+        fewest = accepted;
     end
-    clear_stats();
-    ticks(8);
-    accepted = reads_accepted;
-    ticks(120);
-    accepted = reads_accepted - accepted;
-    stop_traffic("eight ports streaming on one bank");
-    for (int p = 0; p < 8; p++)
+    for (int p = 0; p < 8; p++) begin
+      read_percent[p] = 0;
       read_bank[p] = -1;
-    if (latency_max > 7)
-      fail($sformatf("eight ports streaming on one bank: a read took %0d cycles", latency_max));
-    if (ready_low_max > 3)
-      fail($sformatf("eight ports streaming on one bank: a port waited %0d cycles for a grant", ready_low_max + 1));
-    if (latency_max > worst)
-      worst = latency_max;
+    end
     $display("FIGURE read_latency_one_bank_cycles %0d", worst);
-    print_rate("one_bank_reads_per_cycle", accepted, 120);
+    print_rate("one_bank_reads_per_cycle", fewest, 120);
+
+    // round-robin order after a lone read of port x
+    // the other seven ports then take two grants a cycle from port x + 1 upward
+    for (int b = 0; b < 4; b++)
+      for (int x = 0; x < 8; x++) begin
+        read_queue[x].push_back(make_address(below(2), below(16), b));
+        tick();
+        for (int k = 1; k < 8; k++)
+          read_queue[(x + k) % 8].push_back(make_address(below(2), below(16), b));
+        wait_idle("seven ports after a lone read");
+        for (int k = 1; k < 8; k++)
+          if (last_latency[(x + k) % 8] != 4 + (k - 1) / 2)
+            fail($sformatf("bank %0d after a lone read on rd%0d: rd%0d took %0d cycles, round-robin order gives %0d", b, x,
+                           (x + k) % 8, last_latency[(x + k) % 8], 4 + (k - 1) / 2));
+      end
 
     // older write to the same register still waiting
     worst = 0;
@@ -1374,6 +1460,27 @@ module prf_tb;
     if (write_accept_cycle[3] != command_accept_cycle || read_accept_cycle[6] != command_accept_cycle)
       fail("write, read and abort offered together were not accepted together");
     read_all(0);
+
+    // every register: a write in the cycle of a checkpoint lands after the flash copy
+    for (int t = 0; t < 2; t++)
+      for (int entry = 0; entry < 16; entry++) begin
+        for (int b = 0; b < 4; b++)
+          write_queue[b].push_back({make_address(t, entry, b), random64()});
+        wait_idle("writes before a checkpoint");
+        command_queue.push_back(command_for(OP_CHECKPOINT, t, 0, 0));
+        for (int b = 0; b < 4; b++)
+          write_queue[b].push_back({make_address(t, entry, b), random64()});
+        wait_idle("writes with a checkpoint");
+        for (int b = 0; b < 4; b++)
+          if (write_accept_cycle[b] != command_accept_cycle)
+            fail($sformatf("write of %02h and checkpoint offered together were not accepted together",
+                           make_address(t, entry, b)));
+        expect_status(command_for(OP_ABORT, t, 0, 0), ST_OK, "abort after a checkpoint with writes");
+        for (int b = 0; b < 4; b++)
+          read_queue[2 * b + below(2)].push_back(make_address(t, entry, b));
+        wait_idle("reads of the shadows");
+      end
+    read_all();
   endtask
 
   // checkpoint table, slots and restores
@@ -1533,6 +1640,19 @@ module prf_tb;
       fail($sformatf("thread 0 state %03h after releasing slot %0d", data[11:0], slot_a));
     expect_status(command_for(OP_ABORT, 0, 0, 0), ST_OK, "abort after a release");
     read_all(0);
+
+    // a checkpoint keeps the shadow of every selected entry
+    for (int t = 0; t < 2; t++) begin
+      write_all(t);
+      run_command(command_for(OP_CHECKPOINT, t, 0, 0), response);
+      write_all(t);
+      expect_status(command_for(OP_ABORT, t, 0, 0), ST_OK, "abort before a checkpoint over selected entries");
+      run_command(command_for(OP_CHECKPOINT, t, 0, 0), response);
+      read_all(t);
+      write_all(t);
+      expect_status(command_for(OP_ABORT, t, 0, 0), ST_OK, "abort after a checkpoint over selected entries");
+      read_all(t);
+    end
   endtask
 
   // parked contexts
@@ -1714,14 +1834,14 @@ module prf_tb;
       if (command_log[1].accepted <= command_log[0].presented)
         fail("a command was accepted during BIST");
     end
-    expect_word("status after BIST", last_response, {OP_STATUS, ST_OK, 2'b0, 10'h3ff, 1'b0, 1'b1, 10'h000});
+    expect_word("status after BIST", last_response, {OP_STATUS, ST_OK, 2'b0, ~model.faulty, 1'b0, 1'b1, model.faulty});
     read_all();
 
     // pass bits hold until reset
     run_command(command_for(OP_CHECKPOINT, 1, 0, 0), response);
     status_read(0, data);
-    if (data[21:12] != 10'h3ff || data[9:0] != 0)
-      fail($sformatf("BIST status %06h after a checkpoint", data));
+    if (data[21:12] != ~model.faulty || data[9:0] != model.faulty)
+      fail($sformatf("BIST status %06h after a checkpoint, faulty macros %03h", data, model.faulty));
     reset_core();
     ticks(6);
     status_read(0, data);
@@ -1944,6 +2064,7 @@ module prf_tb;
     test_period_ns = 1.6;
     cycle_limit = 12000;
     init_bench();
+    model.faulty = fault_mask();
     if (test_name == "reset") begin
       rst_n = 1;
       test_rst_n = 1;
