@@ -223,7 +223,7 @@ Configuration write
   Sets the restore priority. In background priority a restore word takes a bank's write port only in a cycle in which no write is granted to that bank. Once a word has waited 16 cycles, no write is granted to that bank for one cycle, so every background restore ends. Under continuous writes to its banks a background restore responds within 154 cycles of its acceptance. In foreground priority ``wrN_ready`` is low for the whole restore.
 
 BIST start
-  Runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) on all ten macros at once on ``clk``. The response comes when the test ends, with the fail bits as data. Reads and writes go on during BIST, because they do not use the macros. Every slot is empty and every context free during the test, so no operation needs the macros.
+  Runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) on all ten macros at once on ``clk``. The response comes when the test ends, exactly 649 cycles after the command's acceptance (640 operations, the pipeline to the macros, the compare and the drain of the fail bits), with the fail bits as data. Reads and writes go on during BIST, because they do not use the macros. Every slot is empty and every context free during the test, so no operation needs the macros.
 
 Status read
   ``argument[1:0]`` selects the data.

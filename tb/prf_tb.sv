@@ -1831,6 +1831,9 @@ module prf_tb;
       fail("BIST start and status read were not answered in order");
     else begin
       $display("FIGURE bist_cycles %0d", command_log[0].presented - command_log[0].accepted);
+      if (command_log[0].presented - command_log[0].accepted != 649)
+        fail($sformatf("BIST responded %0d cycles after acceptance, the specification gives 649",
+                       command_log[0].presented - command_log[0].accepted));
       if (command_log[1].accepted <= command_log[0].presented)
         fail("a command was accepted during BIST");
     end
