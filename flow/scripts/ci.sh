@@ -28,6 +28,9 @@ step() {
 # function: lock, design, bench on the RTL, coverage and mutants
 step function signoff run signoff/prf.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/function"
 
+# four-state reset simulation of the RTL in Icarus
+step reset_xsim flow/checks/reset_xsim.sh
+
 # proofs behind the scan-frame multicycle paths
 step formal bash tests/formal/run.sh
 
