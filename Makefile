@@ -4,7 +4,7 @@ BANK := $(BUILD)/prf_bank
 TOP := $(BUILD)/prf
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: ci pictures all synth-bank place-bank views-bank check-bank synth-top place-top check-top band-tracks ci-flow signoff clean
+.PHONY: ci pictures all synth-bank place-bank route-bank views-bank check-bank synth-top place-top check-top band-tracks ci-flow signoff clean
 
 all: check-bank check-top
 
@@ -27,13 +27,13 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_1_yosys_ca
 endef
 
 # physical stages in openroad, each from the previous stage's database
-# $(1) level, $(2) stage, $(3) script, $(4) previous stage, $(5) more inputs
+# $(1) level, $(2) stage, $(3) script, $(4) previous stage, $(5) more inputs, $(6) more outputs
 define stage_rule
 $(BUILD)/$(1)/$(2).odb: $(4) $$(VIEWS_$(1)) FORCE
 	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) \
 	  $$(STAGE) $(BUILD)/$(1)/stamps/$(2).sha256 --log $(BUILD)/$(1)/logs/$(2).log \
 	  --inputs $(4) flow/scripts/$(3).tcl flow/scripts/open.tcl flow/$(1)/settings.tcl $$(VIEWS_$(1)) $(5) \
-	  --outputs $$@ \
+	  --outputs $$@ $(6) \
 	  -- $$(OPENROAD) flow/scripts/$(3).tcl
 endef
 
@@ -56,6 +56,11 @@ $(eval $(call stage_rule,prf_bank,pdn,pdn_bank,$(BANK)/tap.odb,))
 $(eval $(call stage_rule,prf_bank,global_place,global_place,$(BANK)/pdn.odb,$(SDC_prf_bank)))
 $(eval $(call stage_rule,prf_bank,resize,resize,$(BANK)/global_place.odb,$(SDC_prf_bank)))
 $(eval $(call stage_rule,prf_bank,placed,detail_place,$(BANK)/resize.odb,$(SDC_prf_bank)))
+$(eval $(call stage_rule,prf_bank,cts,cts,$(BANK)/placed.odb,$(SDC_prf_bank)))
+$(eval $(call stage_rule,prf_bank,global_route,global_route,$(BANK)/cts.odb,$(SDC_prf_bank)))
+$(eval $(call stage_rule,prf_bank,detailed_route,detailed_route,$(BANK)/global_route.odb,$(SDC_prf_bank)))
+$(eval $(call stage_rule,prf_bank,fill,fill,$(BANK)/detailed_route.odb,))
+$(eval $(call stage_rule,prf_bank,final,final,$(BANK)/fill.odb,,$(BANK)/final.gds $(BANK)/final.spef))
 
 $(eval $(call stage_rule,prf,scan,scan_swap,$(TOP)/1_synth.v,))
 $(eval $(call stage_rule,prf,floorplan,floorplan_top,$(TOP)/scan.odb,))
@@ -67,20 +72,34 @@ $(eval $(call stage_rule,prf,global_place,global_place,$(TOP)/pdn.odb,$(SDC_prf)
 $(eval $(call stage_rule,prf,resize,resize,$(TOP)/global_place.odb,$(SDC_prf)))
 $(eval $(call stage_rule,prf,placed,detail_place,$(TOP)/resize.odb,$(SDC_prf)))
 
-# bank views for the top, one corner a session
-$(BANK)/views/prf_bank.lef: $(BANK)/placed.odb FORCE
-	@LEVEL=prf_bank BUILD_DIR=$(BANK) \
+# Bank views for the top, one corner a session. They come from the routed
+# bank once it exists, and from the placed one before (BANK_VIEW_STAGE=placed
+# forces the early views).
+BANK_VIEW_STAGE ?= $(if $(wildcard $(BANK)/final.odb),final,placed)
+BANK_VIEW_SPEF := $(if $(filter final,$(BANK_VIEW_STAGE)),$(BANK)/final.spef)
+ifeq ($(BANK_VIEW_STAGE),final)
+BANK_LAYOUT_VIEWS := $(BANK)/views/prf_bank.gds
+endif
+
+$(BANK)/views/prf_bank.lef: $(BANK)/$(BANK_VIEW_STAGE).odb FORCE
+	@LEVEL=prf_bank BUILD_DIR=$(BANK) VIEW_STAGE=$(BANK_VIEW_STAGE) \
 	  $(STAGE) $(BANK)/stamps/abstract.sha256 --log $(BANK)/logs/abstract.log \
 	  --inputs $< flow/scripts/abstract.tcl flow/scripts/open.tcl flow/prf_bank/settings.tcl \
-	  --outputs $@ \
+	  --env VIEW_STAGE --outputs $@ \
 	  -- $(OPENROAD) flow/scripts/abstract.tcl
 
-$(BANK)/views/prf_bank_%.lib: $(BANK)/placed.odb FORCE
-	@LEVEL=prf_bank BUILD_DIR=$(BANK) SDC=$(SDC_prf_bank) CORNER=$* \
+$(BANK)/views/prf_bank_%.lib: $(BANK)/$(BANK_VIEW_STAGE).odb FORCE
+	@LEVEL=prf_bank BUILD_DIR=$(BANK) SDC=$(SDC_prf_bank) CORNER=$* VIEW_STAGE=$(BANK_VIEW_STAGE) \
 	  $(STAGE) $(BANK)/stamps/model_$*.sha256 --log $(BANK)/logs/model_$*.log \
-	  --inputs $< $(SDC_prf_bank) flow/scripts/timing_model.tcl flow/scripts/open.tcl flow/prf_bank/settings.tcl \
-	  --env CORNER --outputs $@ \
+	  --inputs $< $(BANK_VIEW_SPEF) $(SDC_prf_bank) flow/scripts/timing_model.tcl flow/scripts/open.tcl flow/prf_bank/settings.tcl \
+	  --env CORNER VIEW_STAGE --outputs $@ \
 	  -- $(OPENROAD) flow/scripts/timing_model.tcl
+
+$(BANK)/final.gds $(BANK)/final.spef: $(BANK)/final.odb
+
+$(BANK)/views/prf_bank.gds: $(BANK)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # floorplan and scan targets, on every run
 CHECK = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) ODB=$(2) $(OPENROAD) flow/scripts/check_floorplan.tcl
@@ -97,7 +116,8 @@ band-tracks: $(TOP)/placed.odb
 
 synth-bank: $(BANK)/1_synth.v
 place-bank: $(BANK)/placed.odb
-views-bank: $(BANK_VIEWS)
+route-bank: $(BANK)/final.odb
+views-bank: $(BANK_VIEWS) $(BANK_LAYOUT_VIEWS)
 synth-top: $(TOP)/1_synth.v
 place-top: $(TOP)/placed.odb
 
@@ -113,6 +133,12 @@ doc/images/%_placed.png: $(BUILD)/%/placed.odb flow/scripts/layout_boxes.tcl flo
 
 pictures: doc/images/prf_placed.png doc/images/prf_bank_placed.png
 
+# a picture of any stage's database in the build folder, such as build/prf_bank/final.png
+$(BUILD)/%.png: $(BUILD)/%.odb flow/scripts/layout_boxes.tcl flow/scripts/layout_picture.py
+	@ODB=$< BOXES=$(BUILD)/$*.boxes $(OPENROAD) flow/scripts/layout_boxes.tcl > $(BUILD)/$*.picture.log
+	@klayout -zz -r flow/scripts/layout_picture.py -rd boxes=$(BUILD)/$*.boxes -rd png=$@ \
+	  -rd width=$(if $(findstring prf_bank/,$*),450,900) >> $(BUILD)/$*.picture.log
+
 # everything that CI runs, with a closing count of passed and failed steps
 ci:
 	@bash flow/scripts/ci.sh
@@ -125,3 +151,5 @@ clean:
 	rm -rf $(BANK) $(TOP)
 
 FORCE:
+
+include flow/checks.mk

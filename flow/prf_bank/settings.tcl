@@ -31,3 +31,15 @@ set place_density 0.62
 # scan, stitched later
 set scan_excluded {}
 set scan_chains 0
+
+# clock tree and repair, in ps
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set setup_margin 20
+set hold_margin 8
+
+# routing stops short of detailed routing on overflow or on slack below these, in ps
+set route_setup_floor -62
+set route_hold_floor -15
+set routing_adjustment 0.25

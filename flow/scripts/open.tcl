@@ -3,7 +3,9 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 source flow/$level/settings.tcl
 
-proc read_libraries {{corner SS}} {
+# One corner, or several as scenes named in lower case. Repair after the
+# tree loads SS and FF together, so setup and hold are fixed in one pass.
+proc read_libraries {{corners SS}} {
   global platform macro_lefs macro_libs
   source $platform/liberty_suppressions.tcl
 
@@ -15,14 +17,23 @@ proc read_libraries {{corner SS}} {
     read_lef $lef
   }
 
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
-      lassign [split $group _] kind release
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_$release
-    }
+  set scene {}
+  if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
   }
-  foreach lib [dict get $macro_libs $corner] {
-    read_liberty $lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set scene [list -corner [string tolower $corner]]
+    }
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
+        lassign [split $group _] kind release
+        read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_$release
+      }
+    }
+    foreach lib [dict get $macro_libs $corner] {
+      read_liberty {*}$scene $lib
+    }
   }
 }
 
@@ -240,12 +251,82 @@ proc add_keep_outs {halo} {
   }
 }
 
+# After the tree the SDC counts the port budgets from the registers' mean
+# clock arrival, so it is read over parasitics, and they are loaded again
+# once it has set the port loads.
+proc read_clocked_constraints {parasitics} {
+  set ::clock_tree_built 1
+  uplevel #0 $parasitics
+  read_constraints
+  uplevel #0 $parasitics
+}
+
+# The database and DEF must be written first, because extraction drops the
+# router's patches.
+proc extract_routed_parasitics {spef} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+
+# Each corner reads the SPEF on its own. One read for all of them left FF
+# hold a few ps off.
+proc read_extracted_parasitics {spef} {
+  set scenes [sta::scenes]
+  if {[llength $scenes] == 1} {
+    read_spef $spef
+    return
+  }
+  foreach scene $scenes {
+    read_spef -corner $scene $spef
+  }
+}
+
+# Until the chains are stitched, every SI is tied to its own flop's QN, at
+# most through a buffer. Hold repair leaves those loops alone, because it
+# would put in some 4,000 buffers that stitching then takes out.
+proc skip_scan_loops {} {
+  set loops {}
+  foreach pin [get_pins -hierarchical */SI] {
+    set cell [get_cells -of_objects $pin]
+    set output [get_pins -quiet -of_objects $cell -filter "name == QN"]
+    if {[llength $output] == 0} {
+      continue
+    }
+    set loop_net [get_full_name [get_nets -of_objects $output]]
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      if {[get_full_name $net] eq $loop_net} {
+        lappend loops $pin
+        break
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1 || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    }
+  }
+  if {[llength $loops] > 0} {
+    set_false_path -hold -to $loops
+  }
+  puts "scan loops left out of hold repair: [llength $loops]"
+}
+
 proc report_timing_summary {stage} {
   global build
   file mkdir $build/reports
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
+  set scenes [sta::scenes]
+  if {[llength $scenes] > 1} {
+    foreach scene $scenes {
+      puts [format "%s %s: setup %.1f ps, hold %.1f ps" $stage $scene \
+        [sta::worst_slack -scene $scene -max] [sta::worst_slack -scene $scene -min]]
+    }
+  }
   report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
     -format full_clock_expanded -digits 1 > $build/reports/$stage.max.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/$stage.min.rpt

@@ -1,13 +1,18 @@
 source flow/scripts/open.tcl
 set corner [string toupper $::env(CORNER)]
 read_libraries $corner
-open_stage placed
+set stage $::env(VIEW_STAGE)
+open_stage $stage
 
 # the SDC leaves the driver off the clock port for views
 set ::writing_views 1
-read_constraints
 set_parasitics
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  read_clocked_constraints [list read_extracted_parasitics $build/final.spef]
+} else {
+  read_constraints
+  estimate_parasitics -placement
+}
 
 file mkdir $build/views
 set name ${top}_[string tolower $corner]
