@@ -6,7 +6,7 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 The picture shows the top level after placement (commit b1513f7): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green.
 
-**Status: not signed off.** The RTL, the bench and both levels' placement exist. Clock trees, routing, GDS and every whole sign-off run are still to come, and each open item stands in `signoff/pending`.
+**Status: not signed off.** The RTL, the bench and both levels' placement exist, and the bank has its clock tree and global route. Detailed routing, GDS, the top's back end, scan stitching and every whole sign-off run are still to come, and each open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -16,12 +16,12 @@ The picture shows the top level after placement (commit b1513f7): the four banks
 | writes per cycle, spread evenly | at least 3.99 | 4.000 | bench `+test=workload`, commit d56e7a2 |
 | edge-to-edge read, no contention | at most 5 cycles | 4 | bench `+test=latency`, commit d56e7a2 |
 | checkpoint restore, no contention | at most 14 cycles | 13 | bench `+test=latency`, commit d56e7a2 |
-| setup, all modes, SS, 5% OCV | slack at least 0 | placement only, `impl` mode, ideal clocks: bank +140.0 ps, top +0.6 ps | runs/placement.rst, commit b1513f7 |
-| hold at SS and FF | slack at least 0 | placement only, SS, ideal clocks: bank +28.7 ps, top +38.7 ps; FF not run | runs/placement.rst |
+| setup, all modes, SS, 5% OCV | slack at least 0 | `impl` mode only: bank +73.4 ps after clock tree and global route (estimated parasitics); top +0.6 ps at placement (ideal clocks) | bank: flow log of global_route, commit b37657a; top: runs/placement.rst, commit b1513f7 |
+| hold at SS and FF | slack at least 0 | bank after global route: +6.1 ps worst over SS and FF (559 hold buffers); top at placement, SS, ideal clocks: +38.7 ps | bank: commit b37657a; top: runs/placement.rst |
 | port budgets (500/680/440 in, 560/440 out, scan 3.2 of 8 ns) | as stated | in the SDC of every mode; early sign-off passes `sdc`, `constrained`, `exceptions` at both levels | `signoff --early`, commit 0d70e97 |
 | SLVT share at each level | at most 25% | bank 0.0%, top 0.5% (placed) | runs/vt_share.rst |
-| skew within each shift group | at most 100 ps | not run: no clock tree yet | open |
-| hold buffers at each level | under 8% of cell area | not run: no hold repair yet | open |
+| skew within each shift group | at most 100 ps | not measured across the hierarchy; the bank's own tree reports 180 ps of skew after the clock tree | open |
+| hold buffers at each level | under 8% of cell area | bank after global route: 1.49% (715 buffers); top: no hold repair yet | `make hold-buffers` script on build/prf_bank/global_route.odb, commit b37657a |
 | static IR drop, both workloads | within 3% at 1.25 times power | not run | open |
 | scan shift simulation, 16 chains, final netlist | passes | not run: chains not stitched | open |
 | BIST on all ten macros | passes on the final netlist | passes on the RTL (649 cycles); netlist not run | bench `+test=bist` |
@@ -43,7 +43,8 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 | `make place-bank`, `make views-bank`, `make place-top` | single levels and the bank's abstract and timing views |
 | `make band-tracks` | east-west tracks against demand at cuts through the top's band |
 | `make pictures` | the layout pictures in `doc/images/` |
-| `make signoff` | not implemented yet: the flow ends at placement |
+| `make checks` | the project's own checks: four-state reset simulation, hold-buffer share, flat timing across the hierarchy, and the generator's proofs |
+| `make signoff` | not implemented yet: the top's flow ends at placement and the bank's at routing |
 
 Build results go to `build/`, which may be a link to a cache folder. Every stage keeps a database and reruns only when the content of its inputs changes.
 
@@ -52,8 +53,9 @@ Build results go to `build/`, which may be a link to a cache folder. Every stage
 | `rtl/` | the RTL, one module per file; `prf_pkg.sv` holds the sizes and codes |
 | `models/` | behavioural models of the two macro types |
 | `tb/` | the reference model, the top-level bench and its test plan |
+| `tests/` | the proofs of the shift-clock generator (`tests/formal/`) and inputs of the project's checks (`tests/cases/`) |
 | `constraints/` | the SDC of each level, one file read once per mode |
-| `flow/` | synthesis settings, the stage scripts and the checks of the flow |
+| `flow/` | synthesis settings, the stage scripts, the floorplan check and the project's own checks (`flow/checks/`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that `signoff` reads |
 | `doc/` | specification, interface, bank partition, integration notes and design review |
