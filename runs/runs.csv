@@ -13,3 +13,4 @@ ci-macro,prf_bank,pdn,-,-,-,-,-,-,-,global placement refused: checkpoint macros 
 ci-supply,prf_bank,pdn,-,-,-,-,-,-,-,global placement refused: supply pin _09374_/VDD unconnected (edited database)
 check-moved,prf_bank,placed,-,-,-,-,-,-,-,floorplan check failed 3 items on a copy with the east macro moved
 ci-keepout,prf_bank,global_place,140.6,0.0,28.7,-,-,-,-,ci-flow check failed: 128 tie cells inside a macro halo before legalization
+bank-route-1,prf_bank,detailed_route (stopped),73.4,0.0,6.1,0,10699,3497,-,global route clean; detailed routing not converging after iteration 0 (10,699 violations), stopped
