@@ -42,4 +42,7 @@ set hold_margin 8
 # routing stops short of detailed routing on overflow or on slack below these, in ps
 set route_setup_floor -62
 set route_hold_floor -15
-set routing_adjustment 0.25
+
+# Global routing keeps M2 and M3 well short of full. At the stock 0.25 on
+# every layer, detailed routing spent over an hour on M2 and M3 markers.
+set routing_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.2 M6 0.2}

@@ -19,7 +19,9 @@ proc route_overflow {args} {
   return $overflow
 }
 
-set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 set overflow [route_overflow -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $build/reports/congestion.rpt -verbose]
