@@ -13,4 +13,6 @@ ci-macro,prf_bank,pdn,-,-,-,-,-,-,-,global placement refused: checkpoint macros 
 ci-supply,prf_bank,pdn,-,-,-,-,-,-,-,global placement refused: supply pin _09374_/VDD unconnected (edited database)
 check-moved,prf_bank,placed,-,-,-,-,-,-,-,floorplan check failed 3 items on a copy with the east macro moved
 ci-keepout,prf_bank,global_place,140.6,0.0,28.7,-,-,-,-,ci-flow check failed: 128 tie cells inside a macro halo before legalization
-bank-route-1,prf_bank,detailed_route (stopped),73.4,0.0,6.1,0,10699,3497,-,global route clean; detailed routing not converging after iteration 0 (10,699 violations), stopped
+bank-route-1,prf_bank,detailed_route (stopped),73.4,0.0,6.1,0,10699,3497,-,"global route clean; detailed routing not converging after iteration 0 (10,699 violations), stopped"
+bank-signoff-1,prf_bank,final,79.9,0.0,1.8,0,0,3496,24015,sign-off FAIL: Yosys stopped on the final netlist (macro clock buffer and net shared a name); timing drc lvs routing pass
+bank-signoff-2,prf_bank,final,81.5,0.0,5.8,0,0,3573,25070,sign-off FAIL: IR drop 0.69% (limit 0.6) at the east macro; scan ports unstitched; BIST fault gatesim; stale pending rows

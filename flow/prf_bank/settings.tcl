@@ -37,7 +37,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 20
-set hold_margin 8
+set hold_margin 12
 
 # routing stops short of detailed routing on overflow or on slack below these, in ps
 set route_setup_floor -62

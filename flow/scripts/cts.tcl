@@ -23,7 +23,6 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -balance_levels \
   -repair_clock_nets
 
 # ungated part of the tree, from the port through buffers and inverters
@@ -84,10 +83,11 @@ foreach inst [macros] {
     $iterm connect $feed
   }
   lassign [$nearest getLocation] x y
-  set name [string map {/ _} [$inst getName]]
+  # The buffer and its net need names apart. One name for both stops Yosys
+  # on the final netlist and leaves the net out of the SPEF.
   insert_buffer -buffer_cell $macro_clock_buffer -net [$feed getName] \
     -load_pins [lmap iterm $pins {format %s/%s [$inst getName] [[$iterm getMTerm] getName]}] \
-    -location [list [microns $x] [microns $y]] -buffer_name ${name}_clock -net_name ${name}_clock
+    -location [list [microns $x] [microns $y]] -buffer_name macro_clock_buffer -net_name macro_clock
   foreach iterm $pins {
     [$iterm getNet] setSigType CLOCK
   }

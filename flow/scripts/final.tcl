@@ -25,3 +25,7 @@ puts $output
 if {$status} {
   error "streaming failed"
 }
+set misses [regexp -all -inline -line {^Warning: (?:Macro not found in LEF|Cannot determine routing layers).*$} $output]
+if {[llength $misses] > 0} {
+  error "the GDS lost cells or vias, [llength $misses] warnings such as:\n[join [lrange $misses 0 2] \n]"
+}
