@@ -11,17 +11,42 @@ module fakeram7_64x256 (
 
   // fault hook for BIST runs
   // +ram_fault=INSTANCE:ADDRESS:BIT:VALUE forces one bit of every read of ADDRESS in a model whose
-  // path contains INSTANCE. Faults of other models may follow after commas.
+  // path names INSTANCE. Faults of other models may follow after commas.
   reg fault_on;
   reg [5:0] fault_address;
   reg [7:0] fault_bit;
   reg fault_value;
 
-  function automatic bit contains(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
+  // Netlists rename the levels above the model (\u_ckpt_ram0/u_regfile,
+  // u_u_ckpt_ram0.u_regfile), so each '.'-separated part of INSTANCE must
+  // appear in the path, in order, with '/' read as '.'.
+  function automatic bit names(string path, string target);
+    string text;
+    string part;
+    int from;
+    text = "";
+    part = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] == "/")
+        text = {text, "."};
+      else
+        text = {text, path.substr(i, i)};
+    from = 0;
+    for (int i = 0; i <= target.len(); i++) begin
+      if (i == target.len() || target[i] == ".") begin
+        int found;
+        found = -1;
+        for (int j = from; j + part.len() <= text.len() && found < 0; j++)
+          if (text.substr(j, j + part.len() - 1) == part)
+            found = j;
+        if (found < 0)
+          return 1'b0;
+        from = found + part.len();
+        part = "";
+      end else
+        part = {part, target.substr(i, i)};
+    end
+    return 1'b1;
   endfunction
 
   initial begin : fault_hook
@@ -38,7 +63,7 @@ module fakeram7_64x256 (
       count = 0;
       for (int i = 0; i <= spec.len(); i++) begin
         if (i == spec.len() || spec[i] == ",") begin
-          if (count == 3 && field[0].len() > 0 && contains(path, field[0]) && !fault_on) begin
+          if (count == 3 && field[0].len() > 0 && names(path, field[0]) && !fault_on) begin
             fault_on = 1'b1;
             fault_address = field[1].atoi();
             fault_bit = field[2].atoi();
