@@ -4,7 +4,7 @@ BANK := $(BUILD)/prf_bank
 TOP := $(BUILD)/prf
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: ci pictures all synth-bank place-bank route-bank views-bank check-bank synth-top place-top check-top band-tracks ci-flow signoff clean
+.PHONY: ci pictures all synth-bank place-bank stitch-bank route-bank views-bank check-bank synth-top place-top stitch-top route-top check-top band-tracks ci-flow signoff clean
 
 all: check-bank check-top
 
@@ -57,10 +57,11 @@ $(eval $(call stage_rule,prf_bank,global_place,global_place,$(BANK)/pdn.odb,$(SD
 $(eval $(call stage_rule,prf_bank,resize,resize,$(BANK)/global_place.odb,$(SDC_prf_bank)))
 $(eval $(call stage_rule,prf_bank,placed,detail_place,$(BANK)/resize.odb,$(SDC_prf_bank)))
 $(eval $(call stage_rule,prf_bank,cts,cts,$(BANK)/placed.odb,$(SDC_prf_bank)))
-$(eval $(call stage_rule,prf_bank,global_route,global_route,$(BANK)/cts.odb,$(SDC_prf_bank)))
+$(eval $(call stage_rule,prf_bank,stitch,scan_stitch,$(BANK)/cts.odb,$(SDC_prf_bank),$(BANK)/scan_chains.txt))
+$(eval $(call stage_rule,prf_bank,global_route,global_route,$(BANK)/stitch.odb,$(SDC_prf_bank)))
 $(eval $(call stage_rule,prf_bank,detailed_route,detailed_route,$(BANK)/global_route.odb,$(SDC_prf_bank)))
 $(eval $(call stage_rule,prf_bank,fill,fill,$(BANK)/detailed_route.odb,))
-$(eval $(call stage_rule,prf_bank,final,final,$(BANK)/fill.odb,,$(BANK)/final.gds $(BANK)/final.spef))
+$(eval $(call stage_rule,prf_bank,final,final,$(BANK)/fill.odb,,$(BANK)/final.gds $(BANK)/final.spef $(BANK)/final.v))
 
 $(eval $(call stage_rule,prf,scan,scan_swap,$(TOP)/1_synth.v,))
 $(eval $(call stage_rule,prf,floorplan,floorplan_top,$(TOP)/scan.odb,))
@@ -71,6 +72,12 @@ $(eval $(call stage_rule,prf,pdn,pdn_top,$(TOP)/tap.odb,))
 $(eval $(call stage_rule,prf,global_place,global_place,$(TOP)/pdn.odb,$(SDC_prf)))
 $(eval $(call stage_rule,prf,resize,resize,$(TOP)/global_place.odb,$(SDC_prf)))
 $(eval $(call stage_rule,prf,placed,detail_place,$(TOP)/resize.odb,$(SDC_prf)))
+$(eval $(call stage_rule,prf,cts,cts_top,$(TOP)/placed.odb,$(SDC_prf) $(BANK)/views/prf_bank_ss_latency.txt))
+$(eval $(call stage_rule,prf,stitch,scan_stitch,$(TOP)/cts.odb,$(SDC_prf),$(TOP)/scan_chains.txt))
+$(eval $(call stage_rule,prf,global_route,global_route,$(TOP)/stitch.odb,$(SDC_prf)))
+$(eval $(call stage_rule,prf,detailed_route,detailed_route,$(TOP)/global_route.odb,$(SDC_prf)))
+$(eval $(call stage_rule,prf,fill,fill,$(TOP)/detailed_route.odb,))
+$(eval $(call stage_rule,prf,final,final,$(TOP)/fill.odb,$(BANK)/views/prf_bank.gds,$(TOP)/final.gds $(TOP)/final.spef $(TOP)/final.v))
 
 # Bank views for the top, one corner a session. They come from the routed
 # bank once it exists, and from the placed one before (BANK_VIEW_STAGE=placed
@@ -92,10 +99,13 @@ $(BANK)/views/prf_bank_%.lib: $(BANK)/$(BANK_VIEW_STAGE).odb FORCE
 	@LEVEL=prf_bank BUILD_DIR=$(BANK) SDC=$(SDC_prf_bank) CORNER=$* VIEW_STAGE=$(BANK_VIEW_STAGE) \
 	  $(STAGE) $(BANK)/stamps/model_$*.sha256 --log $(BANK)/logs/model_$*.log \
 	  --inputs $< $(BANK_VIEW_SPEF) $(SDC_prf_bank) flow/scripts/timing_model.tcl flow/scripts/open.tcl flow/prf_bank/settings.tcl \
-	  --env CORNER VIEW_STAGE --outputs $@ \
+	  --env CORNER VIEW_STAGE --outputs $@ $(BANK)/views/prf_bank_$*_latency.txt \
 	  -- $(OPENROAD) flow/scripts/timing_model.tcl
 
 $(BANK)/final.gds $(BANK)/final.spef: $(BANK)/final.odb
+$(BANK)/scan_chains.txt: $(BANK)/stitch.odb
+$(TOP)/final.gds $(TOP)/final.spef: $(TOP)/final.odb
+$(TOP)/scan_chains.txt: $(TOP)/stitch.odb
 
 $(BANK)/views/prf_bank.gds: $(BANK)/final.gds
 	@mkdir -p $(dir $@)
@@ -116,10 +126,13 @@ band-tracks: $(TOP)/placed.odb
 
 synth-bank: $(BANK)/1_synth.v
 place-bank: $(BANK)/placed.odb
+stitch-bank: $(BANK)/stitch.odb
 route-bank: $(BANK)/final.odb
 views-bank: $(BANK_VIEWS) $(BANK_LAYOUT_VIEWS)
 synth-top: $(TOP)/1_synth.v
 place-top: $(TOP)/placed.odb
+stitch-top: $(TOP)/stitch.odb
+route-top: $(TOP)/final.odb
 
 # CI: the bank through global placement, with its floorplan check
 ci-flow: $(BANK)/global_place.odb
@@ -143,9 +156,9 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/scripts/layout_boxes.tcl flow/scripts/layout
 ci:
 	@bash flow/scripts/ci.sh
 
+# both levels to GDS, signoff at each, and the project's own checks; hours, outside CI
 signoff:
-	@echo "make signoff is not implemented yet: the flow ends at placement" >&2
-	@exit 1
+	@bash flow/scripts/signoff.sh
 
 clean:
 	rm -rf $(BANK) $(TOP)

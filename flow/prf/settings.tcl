@@ -3,6 +3,8 @@ set top prf
 # libraries, with the bank's own views
 set bank_views [file dirname $build]/prf_bank/views
 set macro_lefs [list $platform/lef/fakeram7_64x256.lef $bank_views/prf_bank.lef]
+# the banks' layout joins the top's GDS
+set macro_gds [list $bank_views/prf_bank.gds]
 set macro_libs [dict create \
   SS [list $platform/lib/NLDM/fakeram7_64x256.lib $bank_views/prf_bank_ss.lib] \
   TT [list $platform/lib/NLDM/fakeram7_64x256.lib $bank_views/prf_bank_tt.lib] \
@@ -46,4 +48,24 @@ set place_density 0.60
 # scan
 # The shift-clock generator runs on test_clk and is not shifted by its own clocks.
 set scan_excluded {u_shift_clock_gen/*}
-set scan_chains 0
+# Chain c: the top's segment c, a lockup latch, bank c/4's segment c%4.
+set scan_chains 16
+set scan_banks {u_bank0 u_bank1 u_bank2 u_bank3}
+set lockup_latch DLLx1_ASAP7_75t_L
+set scan_band_height 2.16
+
+# clock tree and repair, in ps
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set top_clock_mux u_top_clock_mux?u_mux
+set tree_macros {fakeram7_64x256}
+set bank_clock_buffer BUFx4_ASAP7_75t_L
+set bank_clock_buffers_max 16
+set setup_margin 20
+set hold_margin 12
+
+# routing stops short of detailed routing on overflow or on slack below these, in ps
+set route_setup_floor -62
+set route_hold_floor -15
+set routing_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.2 M6 0.2 M7 0.2}

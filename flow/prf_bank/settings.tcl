@@ -21,6 +21,8 @@ set west_ports {scan_in scan_en clk scan_out}
 # routing and power
 set max_routing_layer M6
 set supply_pin_layer M6
+# M5 strap pitch over the register files, in um
+set macro_strap_pitch 1.08
 
 # check_setup findings accepted at this level
 set accepted_findings {}
@@ -28,9 +30,13 @@ set accepted_findings {}
 # placement
 set place_density 0.62
 
-# scan, stitched later
+# scan: four segments on the bank's one clock, stitched by location after
+# placement (flow/scripts/scan_stitch.tcl); the top adds the lockup latches
 set scan_excluded {}
-set scan_chains 0
+set scan_chains 4
+set scan_banks {}
+set lockup_latch DLLx1_ASAP7_75t_L
+set scan_band_height 2.16
 
 # clock tree and repair, in ps
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -4,6 +4,7 @@ open_stage fill
 
 save_stage final
 write_def $build/final.def
+write_verilog $build/final.v
 extract_routed_parasitics $build/final.spef
 
 # The .lyt names its LEFs relative to the DEF's folder. From anywhere else
@@ -18,6 +19,9 @@ exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platfor
 # the checkpoint macro has no layout and stays an empty cell
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 set gds [lmap vt {R L SL} {format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform $vt}]
+if {[info exists macro_gds]} {
+  lappend gds {*}$macro_gds
+}
 set status [catch {exec klayout -zz -rd design_name=$top -rd in_def=$build/final.def -rd in_files=$gds \
   -rd seal_file= -rd layer_map= -rd out_file=$build/final.gds -rd tech_file=$build/klayout.lyt \
   -rm $::env(FLOW_HOME)/util/def2stream.py 2>@1} output]

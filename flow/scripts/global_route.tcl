@@ -1,6 +1,6 @@
 source flow/scripts/open.tcl
 read_libraries {SS FF}
-open_stage cts
+open_stage stitch
 set_parasitics
 read_clocked_constraints {estimate_parasitics -placement}
 skip_scan_loops
