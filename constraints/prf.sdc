@@ -174,11 +174,12 @@ if {$mode in $scan_modes} {
 # pulses before the top's, so the first shift after a capture unloads every
 # bit. Each pin gets 3.2 ns of the 8 ns frame against its group's shift
 # clock. In the functional modes the chains hold functional values that
-# nothing samples, and the pins keep the same 40% share of the core cycle.
+# nothing samples, so the pins ask nothing of the outside. A 40% share of the
+# core cycle left bank 3's scan_out 186 ps short across the block.
 if {$mode in {func bist}} {
-  set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+  set_input_delay {*}$outside -max 0 [get_ports scan_in*]
   set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-  set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+  set_output_delay {*}$outside -max 0 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 } else {
   set_input_delay -clock shift_clk4 -max 3200 [get_ports scan_in*]
@@ -188,6 +189,24 @@ if {$mode in {func bist}} {
     set_output_delay -clock shift_clk$group -max 3200 [get_ports "scan_out\[$chain\]"]
     set_output_delay -clock shift_clk$group -min 0 [get_ports "scan_out\[$chain\]"]
   }
+}
+
+# The lockup latches pass the top's segments into the banks' scan inputs,
+# which matter only while scan_enable is high. That needs test_mode, which
+# selects the shift clocks, so on clk the banks never sample scan_in. The
+# generator holds scan_enable low without test_mode, proved by
+# tests/formal/frame_rules.sby. Timed on clk, the latch path read 398 ps
+# short of the 1.25 ns cycle.
+# The synthesized netlist has neither chains nor scan flops yet.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {$mode in {func bist impl} && [llength $scan_inputs] > 0} {
+  set_false_path -from [get_clocks clk] -to [get_pins {u_bank*/scan_in[*]}]
+}
+# For the same reason no scan flop samples SI on clk. The chains hop between
+# leaf clock nets and run from the west-edge scan pins to the east strips,
+# which read 413 ps short of the cycle.
+if {$mode in {func bist impl} && [llength $scan_inputs] > 0} {
+  set_false_path -from [get_clocks clk] -to $scan_inputs
 }
 
 # scan enable and frame marker
@@ -201,6 +220,13 @@ if {$mode in {capture impl}} {
   set_multicycle_path -setup -end 5 -from [get_ports scan_en]
   # hold stays on the frame start, proved by tests/formal/scan_en_sampling.sby
   set_multicycle_path -hold -end 4 -from [get_ports scan_en]
+  # The internal scan enable changes only at the start of a blank frame, in
+  # which no group pulses, so its hold check moves to the previous frame's
+  # edge. Without this, the shift clocks' 500 ps more latency than the
+  # generator's flop read as a hold miss of that size. Proved by
+  # tests/formal/frame_rules.sby.
+  set_multicycle_path -hold -end 1 -from [find_one cells {u_shift_clock_gen/scan_enable_q$*}] \
+    -to [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3 shift_clk4}]
 }
 
 # The tester aligns to scan_frame only in the scan modes. It rises at a

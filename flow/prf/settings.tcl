@@ -62,6 +62,10 @@ set top_clock_mux u_top_clock_mux?u_mux
 set tree_macros {fakeram7_64x256}
 set bank_clock_buffer BUFx4_ASAP7_75t_L
 set bank_clock_buffers_max 16
+# delay of one such buffer with its wire at SS, for the balance tolerance
+set bank_clock_step 25
+# registers clocked one buffer early, for the read ready outputs
+set early_clock_registers {u_cmd_unit/hold_young_reads*}
 set setup_margin 20
 set hold_margin 12
 

@@ -41,7 +41,41 @@ foreach inst [macros] {
 }
 puts "cts: [llength $ram_pins] context RAM clock pins off the tree"
 
+# the clock multiplexers of the banks and of the top
+set bank_muxes {}
+foreach bank $scan_banks {
+  set net [[[$block findInst $bank] findITerm clk] getNet]
+  while {1} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ne "AO22x2_ASAP7_75t_R"} {
+    error "$bank clk does not come from a clock multiplexer"
+  }
+  lappend bank_muxes [$driver getName]
+}
+set top_mux [[lindex [lmap iterm [$top_clock getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+
+
+# Each bank's multiplexer stands beside the bank's clk pin, so that its
+# output wire is short and the nets into it carry the distance.
+foreach bank $scan_banks mux $bank_muxes {
+  lassign [[[$block findInst $bank] findITerm clk] getAvgXY] found x y
+  set cell [$block findInst $mux]
+  $cell setLocation [expr {$x - [[$cell getMaster] getWidth] - [dbu 1.0]}] $y
+  $cell setPlacementStatus PLACED
+}
+detailed_placement
+
+# The tree builder balanced the five multiplexer inputs against the trees
+# behind them and strung 100 delay buffers on clk. Only the top's register
+# clock gets a tree. The nets to the multiplexers and from them to the bank
+# pins are buffered for slew, then balanced below.
 clock_tree_synthesis \
+  -clk_nets [list [$top_clock getName]] \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
@@ -118,13 +152,17 @@ foreach inst [macros] {
 
 read_clocked_constraints {estimate_parasitics -placement}
 
+repair_clock_nets
+estimate_parasitics -placement
+
 # Bank pins against the top's registers
 #
 # A bank's registers see its clk pin's arrival plus the bank's own insertion
-# delay, which its timing view's latency file gives at each corner. Each
-# bank's clock net gets buffers after its multiplexer until the bank's
-# registers come within half a buffer of the top's mean at SS. The same
-# buffers serve clk and the shift clocks, which meet at the multiplexer.
+# delay, which its timing view's latency file gives at each corner. In the
+# functional modes each bank net gets buffers after its multiplexer, or the
+# top's root one, until every bank's registers lie within half a buffer of
+# the top's mean at SS. In the scan modes the shift clock nets ahead of the
+# multiplexers get buffers the same way.
 proc bank_latency {corner} {
   global bank_views
   set file [open $bank_views/prf_bank_[string tolower $corner]_latency.txt]
@@ -149,46 +187,94 @@ proc top_mean_arrival {} {
   return [expr {$total / $count}]
 }
 
-# measured on the functional side of the multiplexers
-set_case_analysis 0 [get_ports test_mode]
-set bank_insertion [bank_latency SS]
-set step_delay 0
-foreach bank $scan_banks {
-  set pin [get_pins $bank/clk]
-  for {set added 0} {$added <= $bank_clock_buffers_max} {incr added} {
-    set target [expr {[top_mean_arrival] - $bank_insertion}]
-    set arrival [get_property $pin arrival_max_rise]
-    puts [format "cts: %s clk at %.1f ps, target %.1f ps, %d buffers added" $bank $arrival $target $added]
-    if {$added > 0 && $step_delay == 0} {
-      set step_delay [expr {$arrival - $last_arrival}]
-    }
-    if {$target - $arrival < max($step_delay, 10.0) / 2} {
+# one buffer ahead of the given load pins, at their driver
+proc delay_net {iterms name} {
+  global bank_clock_buffer
+  set net [[lindex $iterms 0] getNet]
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  if {$driver ne ""} {
+    lassign [$driver getLocation] x y
+  } else {
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+  }
+  set loads [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell $bank_clock_buffer -net [$net getName] -load_pins $loads \
+    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name
+  set new_net [[lindex $iterms 0] getNet]
+  if {$new_net eq $net} {
+    error "insert_buffer left [lindex $loads 0] on [$net getName]"
+  }
+  $new_net setSigType CLOCK
+  estimate_parasitics -placement
+}
+
+proc bank_errors {insertion} {
+  set top [top_mean_arrival]
+  set errors {}
+  foreach bank $::scan_banks {
+    lappend errors [expr {$top - [get_property [get_pins $bank/clk] arrival_max_rise] - $insertion}]
+  }
+  return [list $top $errors]
+}
+
+set insertion [bank_latency SS]
+set tolerance [expr {$bank_clock_step / 2}]
+foreach {mode case nets_for} {func 0 after scan 1 before} {
+  set_case_analysis $case [get_ports test_mode]
+  for {set round 0} {$round <= $bank_clock_buffers_max} {incr round} {
+    lassign [bank_errors $insertion] top errors
+    puts [format "cts: %s round %d, top registers at %.1f ps, banks off by %s ps" $mode $round $top \
+      [join [lmap error $errors {format %.1f $error}] " "]]
+    if {[tcl::mathfunc::min {*}$errors] < -$tolerance} {
+      # the top's registers are early: delay the top's side
+      if {$mode eq "func"} {
+        set loads [lmap iterm [[[$top_mux findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      } else {
+        set loads [list [$top_mux findITerm B1]]
+      }
+      delay_net $loads top_clock_${mode}_delay$round
+    } elseif {[tcl::mathfunc::max {*}$errors] > $tolerance} {
+      foreach bank $scan_banks mux $bank_muxes error $errors {
+        if {$error > $tolerance} {
+          if {$mode eq "func"} {
+            delay_net [list [[$block findInst $bank] findITerm clk]] ${bank}_clock_${mode}_delay$round
+          } else {
+            delay_net [list [[$block findInst $mux] findITerm B1]] ${bank}_clock_${mode}_delay$round
+          }
+        }
+      }
+    } else {
       break
     }
-    if {$added == $bank_clock_buffers_max} {
-      error "$bank needs more than $bank_clock_buffers_max clock buffers to reach the top's latency"
+    if {$round == $bank_clock_buffers_max} {
+      error "the bank clocks need more than $bank_clock_buffers_max delay buffers in $mode"
     }
-    set net [[[$block findInst $bank] findITerm clk] getNet]
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    lassign [$driver getLocation] x y
-    insert_buffer -buffer_cell $bank_clock_buffer -net [$net getName] -load_pins [list $bank/clk] \
-      -location [list [microns $x] [microns $y]] -buffer_name ${bank}_clock_delay$added -net_name ${bank}_clock_delay$added
-    [[[$block findInst $bank] findITerm clk] getNet] setSigType CLOCK
-    set last_arrival $arrival
-    estimate_parasitics -placement
+  }
+  unset_case_analysis [get_ports test_mode]
+}
+
+# The read ready outputs run from hold_young_reads through every bank's
+# arbiter to the pins and missed their 560 ps budget by 24 ps after repair.
+# Their launching register takes its clock from the net above its leaf
+# buffer, about one buffer earlier.
+foreach pattern $early_clock_registers {
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [[$clock_pin getNet] getName]
+    set leaf_buffer [lindex [lmap iterm [[$clock_pin getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      error "[$inst getName] has no clock buffer above it"
+    }
+    set parent [[lindex [lmap iterm [$leaf_buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    puts "cts: [$inst getName] clocked from [$parent getName] instead of $leaf"
   }
 }
-foreach bank $scan_banks {
-  puts [format "cts: %s registers at %.1f ps in func, top registers at %.1f ps" $bank \
-    [expr {[get_property [get_pins $bank/clk] arrival_max_rise] + $bank_insertion}] [top_mean_arrival]]
-}
-unset_case_analysis [get_ports test_mode]
-set_case_analysis 1 [get_ports test_mode]
-foreach bank $scan_banks {
-  puts [format "cts: %s registers at %.1f ps in the scan modes, top registers at %.1f ps" $bank \
-    [expr {[get_property [get_pins $bank/clk] arrival_max_rise] + $bank_insertion}] [top_mean_arrival]]
-}
-unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
 
 report_clock_skew -digits 1
 report_timing_summary cts_built

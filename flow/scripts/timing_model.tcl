@@ -9,9 +9,12 @@ set ::writing_views 1
 set_parasitics
 if {$stage eq "final"} {
   read_clocked_constraints [list read_extracted_parasitics $build/final.spef]
-} else {
+} elseif {$stage in {placed resize global_place}} {
   read_constraints
   estimate_parasitics -placement
+} else {
+  # early views from a built tree, for work at the top before the bank is routed
+  read_clocked_constraints {estimate_parasitics -placement}
 }
 
 file mkdir $build/views
