@@ -22,6 +22,7 @@ modes=${MODES:-func bist shift capture}
 corners=${CORNERS:-SS FF}
 clocks=${CLOCKS:-propagated}
 jobs=${JOBS:-4}
+timeout=${TIMEOUT:-1800}
 out=${OUT:-build/checks/flat_timing/run}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 
@@ -50,10 +51,10 @@ for mode in $modes; do
       wait -n
     done
     (
-      PLATFORM_DIR=$platform CORNER=$corner SIGNOFF_MODE=$mode OUT=$out SDC=$sdc CLOCKS=$clocks \
+      CHECK=flat_timing PLATFORM_DIR=$platform CORNER=$corner SIGNOFF_MODE=$mode OUT=$out SDC=$sdc CLOCKS=$clocks \
         TOP_NETLIST=$top_netlist BANK_NETLIST=$bank_netlist \
         TOP_SPEF=${top_spef//\{corner\}/$corner} BANK_SPEF=${bank_spef//\{corner\}/$corner} \
-        sta -no_init -no_splash -threads 1 -exit flow/checks/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1
+        timeout "$timeout" sta -no_init -no_splash -threads 1 -exit flow/checks/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1
       echo $? > "$out/${mode}_$corner.status"
     ) &
   done
@@ -65,18 +66,26 @@ failed=0
 runs=0
 worst_setup=
 worst_hold=
-printf 'flat_timing: %-8s %-6s %10s %10s\n' mode corner setup hold
+printf 'flat_timing: %-8s %-6s %10s %10s %10s\n' mode corner setup hold unclocked
 for mode in $modes; do
   for corner in $corners; do
     log=$out/${mode}_$corner.log
     line=$(grep -E "^flat_timing: $mode $corner setup " "$log" 2> /dev/null | tail -n 1)
     if [ "$(cat "$out/${mode}_$corner.status" 2> /dev/null)" != 0 ] || [ -z "$line" ]; then
       echo "flat_timing: $mode $corner could not be timed (see $log)"
+      if [ "$(cat "$out/${mode}_$corner.status" 2> /dev/null)" = 124 ]; then
+        echo "flat_timing:   stopped after $timeout s"
+      fi
+      grep -m 1 -E '^Error' "$log" | sed 's/^/flat_timing:   /'
       failed=1
       continue
     fi
-    read -r setup hold <<< "$(echo "$line" | awk '{print $5, $7}')"
-    printf 'flat_timing: %-8s %-6s %10s %10s\n' "$mode" "$corner" "$setup" "$hold"
+    read -r setup hold unclocked <<< "$(echo "$line" | awk '{print $5, $7, $9}')"
+    printf 'flat_timing: %-8s %-6s %10s %10s %10s\n' "$mode" "$corner" "$setup" "$hold" "$unclocked"
+    if [ "$unclocked" != 0 ]; then
+      grep -m 1 -E "^flat_timing: $mode $corner [0-9]+ of [0-9]+ registers see no rising" "$log"
+      failed=1
+    fi
     runs=$((runs + 1))
     for slack in $setup $hold; do
       if [ "$slack" = none ] || awk -v slack="$slack" 'BEGIN { exit !(slack < 0) }'; then
@@ -90,6 +99,13 @@ done
 
 if [ -z "$top_spef" ]; then
   echo "flat_timing: note: no parasitics were read"
+else
+  for corner in $corners; do
+    line=$(cat "$out"/*_"$corner".log 2> /dev/null | grep -m 1 -E '^flat_timing: drivers without parasitics')
+    if [ -n "$line" ]; then
+      echo "${line/flat_timing: /flat_timing: $corner }"
+    fi
+  done
 fi
 summary="worst setup ${worst_setup:--} ps, hold ${worst_hold:--} ps over $runs runs, clocks $clocks"
 if [ $failed -ne 0 ] || [ $runs -eq 0 ]; then

@@ -1,0 +1,111 @@
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set check $::env(CHECK)
+
+# kit at one corner
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
+    lassign [split $group _] kind release
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_$release
+  }
+}
+
+# the macros have only a typical view, which the SDC derates
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+
+# one bank netlist under every bank instance
+read_verilog $::env(BANK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design prf
+
+set banks [get_cells -quiet -filter "ref_name == prf_bank" *]
+if {[llength $banks] == 0} {
+  error "$::env(TOP_NETLIST) has no instance of prf_bank"
+}
+set bank_names [lsort [lmap bank $banks {get_full_name $bank}]]
+puts "$check: banks $bank_names"
+
+set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
+read_sdc $::env(SDC)
+
+# The bank's macros have only a typical view too. Their derate is in the
+# bank's SDC, which is not read here, so it is repeated.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Parasitics come after the SDC, because a port load set after read_spef is
+# not timed until the SPEF is read again.
+if {$::env(TOP_SPEF) ne ""} {
+  sta::redirect_string_begin
+  set status [catch {
+    read_spef $::env(TOP_SPEF)
+    foreach bank $bank_names {
+      read_spef -path $bank $::env(BANK_SPEF)
+    }
+  } message]
+  set text [sta::redirect_string_end]
+  if {$status} {
+    error "reading parasitics: $message"
+  }
+
+  # a name that the SPEF and the netlist spell differently leaves its net without parasitics
+  set misses [regexp -all -inline -line {^.*not found.*$} $text]
+  if {[llength $misses] > 0} {
+    error "[llength $misses] SPEF names are not in the netlists, such as: [lindex $misses 0]"
+  }
+
+  # A SPEF cut short between two nets reads without an error, so every
+  # driver of a load must have parasitics. A port or an output that drives
+  # nothing, such as a clock tree's dummy load, has none to miss. Misses are
+  # counted by level.
+  proc has_load {name} {
+    set port [get_ports -quiet $name]
+    if {[llength $port] > 0} {
+      set net [get_nets -quiet -of_objects [sta::get_port_pin $port]]
+    } else {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        return 1
+      }
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    if {[llength $net] == 0 || $net eq "NULL"} {
+      return 0
+    }
+    return [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}]
+  }
+
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set unannotated [dict create top 0]
+  foreach bank $bank_names {
+    dict set unannotated $bank 0
+  }
+  set examples {}
+  set listing 0
+  foreach line [split $text \n] {
+    if {[string match "Found *unannotated drivers*" $line]} {
+      set listing 1
+    } elseif {$listing && [string trim $line] ne ""} {
+      set name [string trim $line]
+      if {![has_load $name]} {
+        continue
+      }
+      set level [lindex [split $name /] 0]
+      if {![dict exists $unannotated $level]} {
+        set level top
+      }
+      dict incr unannotated $level
+      if {[llength $examples] < 3} {
+        lappend examples $name
+      }
+    }
+  }
+  puts "$check: drivers without parasitics: [join [lmap {level count} $unannotated {format {%s %d} $level $count}] {, }]"
+  set missing [tcl::mathop::+ {*}[dict values $unannotated]]
+  if {$missing > 0} {
+    error "$missing drivers have no parasitics, such as [join $examples {, }]"
+  }
+}
