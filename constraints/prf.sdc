@@ -191,24 +191,6 @@ if {$mode in {func bist}} {
   }
 }
 
-# The lockup latches pass the top's segments into the banks' scan inputs,
-# which matter only while scan_enable is high. That needs test_mode, which
-# selects the shift clocks, so on clk the banks never sample scan_in. The
-# generator holds scan_enable low without test_mode, proved by
-# tests/formal/frame_rules.sby. Timed on clk, the latch path read 398 ps
-# short of the 1.25 ns cycle.
-# The synthesized netlist has neither chains nor scan flops yet.
-set scan_inputs [get_pins -quiet -hierarchical */SI]
-if {$mode in {func bist impl} && [llength $scan_inputs] > 0} {
-  set_false_path -from [get_clocks clk] -to [get_pins {u_bank*/scan_in[*]}]
-}
-# For the same reason no scan flop samples SI on clk. The chains hop between
-# leaf clock nets and run from the west-edge scan pins to the east strips,
-# which read 413 ps short of the cycle.
-if {$mode in {func bist impl} && [llength $scan_inputs] > 0} {
-  set_false_path -from [get_clocks clk] -to $scan_inputs
-}
-
 # scan enable and frame marker
 # The tester changes scan_en within 3.2 ns of a frame start. The generator
 # samples it only as its counter wraps, at the next frame start.
@@ -262,3 +244,24 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1600 -from [get_ports test_rst_n]
 # an asynchronous input has no hold check
 set_false_path -hold -from [get_ports test_rst_n]
+
+# scan paths on clk
+# These come last, after every at_mean_arrival, whose timing update on the
+# flat hierarchy did not end in 15 minutes behind 22,000 SI exceptions.
+# The lockup latches pass the top's segments into the banks' scan inputs,
+# which matter only while scan_enable is high. That needs test_mode, which
+# selects the shift clocks, so on clk the banks never sample scan_in. The
+# generator holds scan_enable low without test_mode, proved by
+# tests/formal/frame_rules.sby. Timed on clk, the latch path read 398 ps
+# short of the 1.25 ns cycle.
+# The synthesized netlist has neither chains nor scan flops yet.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {$mode in {func bist impl} && [llength $scan_inputs] > 0} {
+  set_false_path -from [get_clocks clk] -to [get_pins {u_bank*/scan_in[*]}]
+}
+# For the same reason no scan flop samples SI on clk. The chains hop between
+# leaf clock nets and run from the west-edge scan pins to the east strips,
+# which read 413 ps short of the cycle.
+if {$mode in {func bist impl} && [llength $scan_inputs] > 0} {
+  set_false_path -from [get_clocks clk] -to $scan_inputs
+}

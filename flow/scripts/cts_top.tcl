@@ -199,7 +199,7 @@ proc delay_net {iterms name} {
   }
   set loads [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
   insert_buffer -buffer_cell $bank_clock_buffer -net [$net getName] -load_pins $loads \
-    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name
+    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
   set new_net [[lindex $iterms 0] getNet]
   if {$new_net eq $net} {
     error "insert_buffer left [lindex $loads 0] on [$net getName]"

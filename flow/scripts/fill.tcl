@@ -1,6 +1,6 @@
 source flow/scripts/open.tcl
 read_libraries
-open_stage detailed_route
+open_stage eco
 
 # the placer fills each gap with its neighbours' flavour, so all three are offered
 filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

@@ -139,8 +139,16 @@ proc scan_output_sink {port} {
         $in disconnect
         return [list iterm $in]
       } elseif {[string match TIE* $master]} {
+        # the port gets a buffer of its own, as every switching port has
         $bterm disconnect
-        return [list bterm $bterm]
+        set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_port_buffer] "${port}_buffer"]
+        set out [odb::dbNet_create $::block "${port}_buffered"]
+        [$buffer findITerm Y] connect $out
+        $bterm connect $out
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+        return [list iterm [$buffer findITerm A]]
       }
       error "scan output $port is driven by [$inst getName] ($master)"
     }
@@ -254,8 +262,39 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   lappend segments [keep_synchronizer_inside [order_by_leaf [lrange $by_x $first $last] $scan_band_height]]
 }
 
+# leaf clock nets of the level's flops, with their buffers
+set leaf_nets [lsort -unique [lmap flop $flops {[[$flop findITerm CLK] getNet] getName}]]
+proc nearest_leaf {names location} {
+  lassign $location found x y
+  set best {}
+  set distance 1e30
+  foreach name $names {
+    set net [$::block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [[$iterm getInst] getLocation] bx by
+        set d [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$d < $distance} {
+          set distance $d
+          set best $net
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no buffered leaf clock net"
+  }
+  return $best
+}
+
 # --- stitching ---
 set latch_master [$db findMaster $lockup_latch]
+set scan_port_buffer BUFx4_ASAP7_75t_L
+if {![info exists early_clock_registers]} {
+  set early_clock_registers {}
+}
+set scan_input_buffer HB4xp67_ASAP7_75t_R
+set scan_input_buffers_max 24
 if {$scan_banks ne {} && $latch_master eq "NULL"} {
   error "no master $lockup_latch"
 }
@@ -279,6 +318,20 @@ for {set k 0} {$k < $scan_chains} {incr k} {
       set net [odb::dbNet_create $block "[$flop getName]_scan_qn"]
       [$flop findITerm QN] connect $net
     }
+    # A register clocked early for a port path drives the chain through a
+    # buffer, so that the next scan input and its hold buffers stay off its
+    # output, which a SDFHx1 drives weakly.
+    foreach pattern $early_clock_registers {
+      if {[string match $pattern [$flop getName]]} {
+        set buffer [odb::dbInst_create $block [$db findMaster $scan_port_buffer] "[$flop getName]_scan_buffer"]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "[$flop getName]_scan_out"]
+        [$buffer findITerm Y] connect $net
+        lassign [location $flop] x y
+        $buffer setLocation [dbu $x] [dbu $y]
+        $buffer setPlacementStatus PLACED
+      }
+    }
   }
   if {$scan_banks eq {}} {
     connect_sink [scan_output_sink "scan_out\[$k\]"] $net
@@ -299,8 +352,10 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   }
   set latch [odb::dbInst_create $block $latch_master "scan_lockup_$k"]
   [$latch findITerm D] connect $net
-  # the latch shares the leaf clock net of the flop that feeds it
-  set latch_clock [[[lindex $segment end] findITerm CLK] getNet]
+  # The latch takes the leaf clock net whose buffer stands nearest to it. On
+  # the leaf net of the flop that feeds it, at the far end of a long wire,
+  # the latches came up to 100 ps after the top's flops.
+  set latch_clock [nearest_leaf $leaf_nets [$bank_in getAvgXY]]
   [$latch findITerm CLK] connect $latch_clock
   set latched [odb::dbNet_create $block "scan_lockup_${k}_q"]
   [$latch findITerm Q] connect $latched
@@ -370,9 +425,45 @@ close $file
 # long chain wires get buffers, shift paths their hold repair
 estimate_parasitics -placement
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_design
+# Routed, four chain hops read 0.38 ns of slew against 0.32, and one shift
+# path between leaf nets missed hold by 2 ps at FF, so the shift paths get
+# more margin here than elsewhere.
+repair_design -slew_margin 20 -cap_margin 10
 report_timing_summary stitch_unrepaired
-repair_timing -hold -hold_margin $hold_margin
+
+# The tester may change scan_in at its shift clock's edge at the pin, which
+# reaches the top's registers some 700 ps later at SS, and hold repair left
+# those paths 470 ps short. Each scan input gets delay cells ahead of its
+# first cell, a round at a time, until every one holds. Twenty-four BUFx2
+# were not enough.
+if {$scan_banks ne {}} {
+  set firsts [lmap segment $segments {format %s/SI [[lindex $segment 0] getName]}]
+  for {set round 0} {1} {incr round} {
+    set short {}
+    foreach pin $firsts {
+      if {[get_property [get_pins $pin] slack_min] < $hold_margin} {
+        lappend short $pin
+      }
+    }
+    puts "scan stitch: round $round, [llength $short] scan inputs short of hold"
+    if {[llength $short] == 0} {
+      break
+    }
+    if {$round == $scan_input_buffers_max} {
+      error "scan inputs need more than $scan_input_buffers_max hold buffers"
+    }
+    foreach pin $short {
+      set k [lsearch -exact $firsts $pin]
+      set name scan_in_delay_${k}_$round
+      set flop [$block findInst [string range $pin 0 end-3]]
+      lassign [location $flop] x y
+      insert_buffer -buffer_cell $scan_input_buffer -net [[[$flop findITerm SI] getNet] getName] -load_pins [list $pin] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    }
+    estimate_parasitics -placement
+  }
+}
+repair_timing -hold -hold_margin [expr {$hold_margin + 5}]
 set_dont_use_cells
 detailed_placement
 check_placement -verbose

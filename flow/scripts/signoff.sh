@@ -41,7 +41,7 @@ step chains flow/checks/chains.sh "$top/final.v" "$bank/final.v" "$top/scan_chai
 step scan_shift flow/checks/scan_shift.sh "$top/final.v" "$bank/final.v" "$top/scan_chains.txt" "$bank/scan_chains.txt"
 step flat_timing flow/checks/flat_timing.sh "$top/final.v" "$bank/final.v" "$top/final.spef" "$bank/final.spef"
 step shift_skew flow/checks/shift_skew.sh "$top/final.v" "$bank/final.v" "$top/final.spef" "$bank/final.spef"
-step shift_ir flow/checks/shift_ir.sh
+step shift_ir flow/checks/shift_ir.sh "$bank/final.odb" "$bank/final.spef" "$top/final.odb" "$top/final.spef"
 
 echo "== summary"
 printf '%s\n' "${results[@]}"
