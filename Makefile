@@ -146,7 +146,11 @@ doc/images/%_placed.png: $(BUILD)/%/placed.odb flow/scripts/layout_boxes.tcl flo
 	@klayout -zz -r flow/scripts/layout_picture.py -rd boxes=$(BUILD)/$*/placed.boxes -rd png=$@ \
 	  -rd width=$(if $(filter prf_bank,$*),450,900) >> $(BUILD)/$*/logs/picture.log
 
-pictures: doc/images/prf_placed.png doc/images/prf_bank_placed.png
+# pictures of the final layouts, copied from the build folder
+doc/images/%_final.png: $(BUILD)/%/final.png
+	cp $< $@
+
+pictures: doc/images/prf_placed.png doc/images/prf_bank_placed.png doc/images/prf_bank_final.png
 
 # a picture of any stage's database in the build folder, such as build/prf_bank/final.png
 $(BUILD)/%.png: $(BUILD)/%.odb flow/scripts/layout_boxes.tcl flow/scripts/layout_picture.py

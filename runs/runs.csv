@@ -16,3 +16,5 @@ ci-keepout,prf_bank,global_place,140.6,0.0,28.7,-,-,-,-,ci-flow check failed: 12
 bank-route-1,prf_bank,detailed_route (stopped),73.4,0.0,6.1,0,10699,3497,-,"global route clean; detailed routing not converging after iteration 0 (10,699 violations), stopped"
 bank-signoff-1,prf_bank,final,79.9,0.0,1.8,0,0,3496,24015,sign-off FAIL: Yosys stopped on the final netlist (macro clock buffer and net shared a name); timing drc lvs routing pass
 bank-signoff-2,prf_bank,final,81.5,0.0,5.8,0,0,3573,25070,sign-off FAIL: IR drop 0.69% (limit 0.6) at the east macro; scan ports unstitched; BIST fault gatesim; stale pending rows
+bank-signoff-3,prf_bank,final,75.4,0.0,-2.2,0,0,3608,25504,"sign-off FAIL: hold -2.2 ps FF (one shift path), 4 SI pins over slew, 3 unbuffered scan_out; IR 0.24%, gatesim, equiv, DRC, LVS pass"
+bank-signoff-5,prf_bank,final,61.8,0.0,1.3,0,1,3783,27906,"sign-off FAIL: 1 M3 corner-spacing marker, 8 nets without parasitics (bracketed names), power and IR not run, 5 SI pins over slew; hold buffers 8.77%"

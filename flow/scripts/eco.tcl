@@ -6,90 +6,100 @@ read_clocked_constraints [list read_extracted_parasitics $build/detailed_route.s
 report_timing_summary eco_before
 
 set block [ord::get_db_block]
+set misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0 \
+  || min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
 
-# Only new and resized cells move, and only their nets are routed again.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
+if {!$misses} {
+  puts "eco: no setup or hold miss on the extracted database, nothing to change"
 }
-
-global_route -start_incremental
-# hold margin on extracted parasitics, in ps
-set eco_hold_margin 8
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_design -slew_margin 10
-repair_timing -hold -hold_margin $eco_hold_margin
-set_dont_use_cells
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set nets [$net getName] $net
+if {$misses} {
+  # Only new and resized cells move, and only their nets are routed again.
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+  global_route -start_incremental
+  # hold margin on extracted parasitics, in ps
+  set eco_hold_margin 8
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_design -slew_margin 10
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_dont_use_cells
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      lappend changed $inst
+    }
   }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
 }
-puts "eco: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
-if {[llength $changed] == 0} {
+if {!$misses || [llength $changed] == 0} {
   save_stage eco
   file copy -force $build/detailed_route.spef $build/eco.spef
   report_timing_summary eco
-  return
-}
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-# The router can stop on a pin beside a new cell that has lost its access
-# point (DRT-1231), on a net the ECO did not touch. That net is routed again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/eco_route.drc -verbose 1} message]} {
-    break
+  # The router can stop on a pin beside a new cell that has lost its access
+  # point (DRT-1231), on a net the ECO did not touch. That net is routed again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set status [catch {detailed_route -output_drc $build/reports/eco_route.drc -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$status} {
+      break
+    }
+    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "eco: detailed routing stopped: $message"
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    puts "eco: $pin_name has no access point, net [$net getName] routed again"
+    global_route -start_incremental
+    odb::dbWire_destroy [$net getWire]
+    global_route -end_incremental
   }
-  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error "eco: detailed routing stopped: $message"
+  set markers [regexp -all -line {^\s*violation type:} [read [set drc [open $build/reports/eco_route.drc]]]]
+  close $drc
+  puts "eco: $markers violations after routing"
+  if {$markers > 0} {
+    error "eco: detailed routing left $markers violations"
   }
-  set pin_name [string map {\\ {}} $pin_name]
-  set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  puts "eco: $pin_name has no access point, net [$net getName] routed again"
-  global_route -start_incremental
-  odb::dbWire_destroy [$net getWire]
-  global_route -end_incremental
-}
-set markers [regexp -all -line {^\s*violation type:} [read [set drc [open $build/reports/eco_route.drc]]]]
-close $drc
-puts "eco: $markers violations after routing"
-if {$markers > 0} {
-  error "eco: detailed routing left $markers violations"
-}
 
-save_stage eco
-extract_routed_parasitics $build/eco.spef
-read_clocked_constraints [list read_extracted_parasitics $build/eco.spef]
-report_timing_summary eco
+  save_stage eco
+  extract_routed_parasitics $build/eco.spef
+  read_clocked_constraints [list read_extracted_parasitics $build/eco.spef]
+  report_timing_summary eco
+}

@@ -141,8 +141,10 @@ proc scan_output_sink {port} {
       } elseif {[string match TIE* $master]} {
         # the port gets a buffer of its own, as every switching port has
         $bterm disconnect
-        set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_port_buffer] "${port}_buffer"]
-        set out [odb::dbNet_create $::block "${port}_buffered"]
+        # brackets in a cell's name broke the SPEF's instance names
+        set base [string map {[ _ ] {}} $port]
+        set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_port_buffer] "${base}_buffer"]
+        set out [odb::dbNet_create $::block "${base}_buffered"]
         [$buffer findITerm Y] connect $out
         $bterm connect $out
         set pin_box [[lindex [$bterm getBPins] 0] getBBox]
@@ -425,9 +427,8 @@ close $file
 # long chain wires get buffers, shift paths their hold repair
 estimate_parasitics -placement
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-# Routed, four chain hops read 0.38 ns of slew against 0.32, and one shift
-# path between leaf nets missed hold by 2 ps at FF, so the shift paths get
-# more margin here than elsewhere.
+# Routed, four chain hops read 0.38 ns of slew against 0.32, so the chains
+# get a slew margin here.
 repair_design -slew_margin 20 -cap_margin 10
 report_timing_summary stitch_unrepaired
 
@@ -463,7 +464,10 @@ if {$scan_banks ne {}} {
     estimate_parasitics -placement
   }
 }
-repair_timing -hold -hold_margin [expr {$hold_margin + 5}]
+# Five ps more margin here took the bank from 381 to 2,872 hold buffers and
+# 8.8% of its cell area, for one shift path 2 ps short after routing. The
+# routed ECO stage mends such paths instead.
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use_cells
 detailed_placement
 check_placement -verbose

@@ -4,33 +4,37 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 ![placed top level](doc/images/prf_placed.png)
 
-The picture shows the top level after placement (commit b1513f7): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green.
+The picture shows the top level after placement (commit b1513f7): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank is in doc/images/prf_bank_final.png.
 
-**Status: not signed off.** The RTL, the bench and both levels' placement exist, and the bank has its clock tree and global route. Detailed routing, GDS, the top's back end, scan stitching and every whole sign-off run are still to come, and each open item stands in `signoff/pending`.
+**Status: not signed off.** Both levels have scan chains, clock trees and global routes, and the bank is routed to GDS with its views. The bank's sign-off fails only on its pending rows, and the top's detailed routing, GDS and sign-off are the open work. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
+Bank figures are from `signoff run signoff/prf_bank.toml` on the routed bank (runs/bank_signoff_2.rst and runs/bank_signoff_3.rst). Top figures are from the flow's own reports, with the bank's timing views, and are marked so.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| reads per cycle, spread evenly | at least 7.99 | 8.000 | bench `+test=workload`, commit d56e7a2 |
-| writes per cycle, spread evenly | at least 3.99 | 4.000 | bench `+test=workload`, commit d56e7a2 |
-| edge-to-edge read, no contention | at most 5 cycles | 4 | bench `+test=latency`, commit d56e7a2 |
-| checkpoint restore, no contention | at most 14 cycles | 13 | bench `+test=latency`, commit d56e7a2 |
-| setup, all modes, SS, 5% OCV | slack at least 0 | `impl` mode only: bank +73.4 ps after clock tree and global route (estimated parasitics); top +0.6 ps at placement (ideal clocks) | bank: flow log of global_route, commit b37657a; top: runs/placement.rst, commit b1513f7 |
-| hold at SS and FF | slack at least 0 | bank after global route: +6.1 ps worst over SS and FF (559 hold buffers); top at placement, SS, ideal clocks: +38.7 ps | bank: commit b37657a; top: runs/placement.rst |
-| port budgets (500/680/440 in, 560/440 out, scan 3.2 of 8 ns) | as stated | in the SDC of every mode; early sign-off passes `sdc`, `constrained`, `exceptions` at both levels | `signoff --early`, commit 0d70e97 |
-| SLVT share at each level | at most 25% | bank 0.0%, top 0.5% (placed) | runs/vt_share.rst |
-| skew within each shift group | at most 100 ps | not measured across the hierarchy; the bank's own tree reports 180 ps of skew after the clock tree | open |
-| hold buffers at each level | under 8% of cell area | bank after global route: 1.49% (715 buffers); top: no hold repair yet | `make hold-buffers` script on build/prf_bank/global_route.odb, commit b37657a |
-| static IR drop, both workloads | within 3% at 1.25 times power | not run | open |
-| scan shift simulation, 16 chains, final netlist | passes | not run: chains not stitched | open |
-| BIST on all ten macros | passes on the final netlist | passes on the RTL (649 cycles); netlist not run | bench `+test=bist` |
-| bank cells | about 24,000 planned | 22,484 at synthesis | runs/bank_cell_count.rst |
+| reads per cycle, spread evenly | at least 7.99 | 8.000 | bench `+test=workload` |
+| writes per cycle, spread evenly | at least 3.99 | 4.000 | bench `+test=workload` |
+| edge-to-edge read, no contention | at most 5 cycles | 4 | bench `+test=latency` |
+| checkpoint restore, no contention | at most 14 cycles | 13 | bench `+test=latency` |
+| setup, all modes, SS, 5% OCV | slack at least 0 | bank +61.8 ps in func and bist, more in shift and capture (sign-off); top -22.5 ps at SS after global route (flow, `impl` mode) | runs/bank_signoff_3.rst; runs/top_clock_tree.rst |
+| hold at SS and FF | slack at least 0 | bank +1.3 ps at FF (sign-off); top -41.2 ps at FF after global route (flow); functional inputs in shift and capture about -535 ps at SS against the pin (flat timing before routing) | runs/bank_signoff_3.rst; runs/top_clock_tree.rst |
+| port budgets (500/680/440 in, 560/440 out, scan 3.2 of 8 ns) | as stated | in the SDC of every mode; early sign-off passes `sdc`, `constrained`, `exceptions` at both levels | CI, `signoff --early` |
+| SLVT share at each level | at most 25% | bank 0.5% (final), top 1.5% (after the tree) | `flow/checks/slvt_share.sh` |
+| skew within each shift group | at most 100 ps | groups 0 to 3: 24.8 ps at SS; group 4: 125.0 ps before the lockup latches moved to their nearest leaf net, not yet measured after | `flow/checks/shift_skew.sh`, doc/checks.rst |
+| hold buffers at each level | under 8% of cell area | bank 8.77% (4,552 buffers; the chains' extra margin, since removed); top not measured | `flow/checks/hold_buffers.sh` |
+| static IR drop, functional workload | bank 0.6%, top 1.8% at 1.0 times power | bank 0.24% (runs/bank_signoff_2.rst; not analysed on the last build, whose SPEF lacks four nets); top not run | runs/bank_signoff_3.rst |
+| static IR drop, shift workload | bank 0.75%, top 2.25% at 1.25 times power | bank 0.057%, top 1.071% (after the trees, placement parasitics) | `flow/checks/shift_ir.sh` |
+| scan chains | 16, within 5%, lockup latch at each crossing | 16 chains of 1,377 or 1,378 cells (0.07%), 16 DLLx1 crossings | `flow/checks/chains.sh` on the stitched netlists |
+| scan shift simulation, 16 chains | passes | passes on the stitched netlists (4,142 frames, 44,092 captured bits unloaded); final netlist not run | `flow/checks/scan_shift.sh` |
+| BIST on all ten macros | passes on the final netlist | the bank's final netlist passes every bench run, BIST with faults included (gatesim); the top's not run | runs/bank_signoff_3.rst |
+| bank cells | about 24,000 planned | 22,482 at synthesis, 27,906 placed | runs/bank_signoff_3.rst |
 | top cells of its own | about 16,000 planned | 32,753 at synthesis (13,872 in the response buffers) | runs/top_synthesis.rst |
-| bank outline | 3:2 at 54% | 103.95 x 70.74 um die, 54.2% placed | runs/placement.rst |
-| block outline | wide rectangle, channels at most 12 um | 499.72 x 129.60 um, channels 10.10 um | runs/placement.rst |
+| bank outline | 3:2 at 54% | 103.95 x 70.74 um (7,353 um2), 64.6% utilization at sign-off | runs/bank_signoff_3.rst |
+| block outline | wide rectangle, channels at most 12 um | 499.72 x 129.60 um (64,764 um2), channels 10.10 um | runs/placement.rst |
 
-RTL freeze has not been declared.
+RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is that of commit cb16f9d, which no run of the back end has called to change. After freeze an RTL change needs a reason from a report, a review finding or a failing test, written in its commit.
 
 ## Using the repository
 
@@ -40,11 +44,11 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants on the RTL, the bank's flow with its floorplan check, and early sign-off of both levels; it ends with a line of passed and failed steps |
 | `make` | synthesis and placement of both levels, with the floorplan check of each |
-| `make place-bank`, `make views-bank`, `make place-top` | single levels and the bank's abstract and timing views |
+| `make route-bank`, `make views-bank`, `make route-top` | single levels to GDS, and the bank's abstract, timing views and layout for the top |
 | `make band-tracks` | east-west tracks against demand at cuts through the top's band |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make checks` | the project's own checks: four-state reset simulation, hold-buffer share, flat timing across the hierarchy, and the generator's proofs |
-| `make signoff` | not implemented yet: the top's flow ends at placement and the bank's at routing |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` at each level and every project check (`flow/scripts/signoff.sh`); hours, outside CI |
 
 Build results go to `build/`, which may be a link to a cache folder. Every stage keeps a database and reruns only when the content of its inputs changes.
 
