@@ -76,4 +76,7 @@ set route_setup_floor -62
 # ECO stage repairs hold on extracted data, so hold alone does not hold
 # routing back at the top.
 set route_hold_floor -45
+# The top's routing reached 38 M5 spacing markers by its fourth iteration
+# and held them through twenty more, 1.5 to 6 minutes each.
+set detailed_route_args {-droute_end_iter 8}
 set routing_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.2 M6 0.2 M7 0.2}

@@ -27,7 +27,11 @@ if {[llength $refusals] > 0} {
   error "detailed route refused:\n[join $refusals \n]"
 }
 
-detailed_route -output_drc $build/reports/detailed_route.drc -verbose 1
+# a level may bound the router's iterations
+if {![info exists detailed_route_args]} {
+  set detailed_route_args {}
+}
+detailed_route -output_drc $build/reports/detailed_route.drc -verbose 1 {*}$detailed_route_args
 set markers [regexp -all -line {^\s*violation type:} [read [set drc [open $build/reports/detailed_route.drc]]]]
 close $drc
 puts "detailed route: $markers violations"
