@@ -49,6 +49,18 @@ The project's checks on the same database::
     slvt_share: PASS prf_bank 0.4% (limit 25% at each level)
     hold_buffers: FAIL prf_bank 8.77% of standard-cell area in hold buffers (limit 8%)
 
+With the top's netlist after stitching (the top was not routed), the chain
+check and the shift simulation ran on this bank's final netlist::
+
+    chains: 16 chains, length 1377 to 1378 scan cells, 22046 in all, balance 0.07% (limit 5%)
+    chains: 16 crossings between groups, 16 lockup latches
+    chains: PASS
+    scan_shift: PASS 16 chains, 4142 frames, 44210 scan_out bits and 110230 cells checked
+
+``shift_ir`` could not solve this database, for the same bracketed names::
+
+    shift_ir: FAIL prf_bank could not be solved ... 26 SPEF names are not in the database
+
 The extra 5 ps of hold margin on the chains took the stitch stage from 381 to
 2,872 hold buffers, for one path that had missed by 2 ps after routing. The
 margin is back to the flow's, and the stitcher names its port buffers without

@@ -18,3 +18,4 @@ bank-signoff-1,prf_bank,final,79.9,0.0,1.8,0,0,3496,24015,sign-off FAIL: Yosys s
 bank-signoff-2,prf_bank,final,81.5,0.0,5.8,0,0,3573,25070,sign-off FAIL: IR drop 0.69% (limit 0.6) at the east macro; scan ports unstitched; BIST fault gatesim; stale pending rows
 bank-signoff-3,prf_bank,final,75.4,0.0,-2.2,0,0,3608,25504,"sign-off FAIL: hold -2.2 ps FF (one shift path), 4 SI pins over slew, 3 unbuffered scan_out; IR 0.24%, gatesim, equiv, DRC, LVS pass"
 bank-signoff-5,prf_bank,final,61.8,0.0,1.3,0,1,3783,27906,"sign-off FAIL: 1 M3 corner-spacing marker, 8 nets without parasitics (bracketed names), power and IR not run, 5 SI pins over slew; hold buffers 8.77%"
+top-route-1,prf,detailed_route (stopped),-22.5,-46.0,-41.2,0,38,-,-,"global route clean but short of timing; detailed routing held 38 M5 spacing markers from iteration 4 to 21, stopped; rerun bounded at 8 iterations"

@@ -6,7 +6,7 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 The picture shows the top level after placement (commit b1513f7): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank is in doc/images/prf_bank_final.png.
 
-**Status: not signed off.** Both levels have scan chains, clock trees and global routes, and the bank is routed to GDS with its views. The bank's sign-off fails only on its pending rows, and the top's detailed routing, GDS and sign-off are the open work. Each miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** Both levels have scan chains, clock trees and global routes without overflow, and the bank is routed to GDS with its views (runs/bank_signoff_3.rst). The bank's sign-off fails on the rows in `signoff/pending`. The top's detailed routing held 38 M5 spacing markers (runs/top_route_1.rst), and its GDS and sign-off are the open work. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -26,8 +26,8 @@ Bank figures are from `signoff run signoff/prf_bank.toml` on the routed bank (ru
 | hold buffers at each level | under 8% of cell area | bank 8.77% (4,552 buffers; the chains' extra margin, since removed); top not measured | `flow/checks/hold_buffers.sh` |
 | static IR drop, functional workload | bank 0.6%, top 1.8% at 1.0 times power | bank 0.24% (runs/bank_signoff_2.rst; not analysed on the last build, whose SPEF lacks four nets); top not run | runs/bank_signoff_3.rst |
 | static IR drop, shift workload | bank 0.75%, top 2.25% at 1.25 times power | bank 0.057%, top 1.071% (after the trees, placement parasitics) | `flow/checks/shift_ir.sh` |
-| scan chains | 16, within 5%, lockup latch at each crossing | 16 chains of 1,377 or 1,378 cells (0.07%), 16 DLLx1 crossings | `flow/checks/chains.sh` on the stitched netlists |
-| scan shift simulation, 16 chains | passes | passes on the stitched netlists (4,142 frames, 44,092 captured bits unloaded); final netlist not run | `flow/checks/scan_shift.sh` |
+| scan chains | 16, within 5%, lockup latch at each crossing | 16 chains of 1,377 or 1,378 cells (0.07%), 16 DLLx1 crossings | `flow/checks/chains.sh` on the bank's final netlist and the top's stitched one |
+| scan shift simulation, 16 chains | passes | passes on the bank's final netlist and the top's stitched one (4,142 frames, 44,210 scan_out bits, 110,230 cell checks); the top's final netlist not run | `flow/checks/scan_shift.sh` |
 | BIST on all ten macros | passes on the final netlist | the bank's final netlist passes every bench run, BIST with faults included (gatesim); the top's not run | runs/bank_signoff_3.rst |
 | bank cells | about 24,000 planned | 22,482 at synthesis, 27,906 placed | runs/bank_signoff_3.rst |
 | top cells of its own | about 16,000 planned | 32,753 at synthesis (13,872 in the response buffers) | runs/top_synthesis.rst |
