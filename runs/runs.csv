@@ -19,3 +19,4 @@ bank-signoff-2,prf_bank,final,81.5,0.0,5.8,0,0,3573,25070,sign-off FAIL: IR drop
 bank-signoff-3,prf_bank,final,75.4,0.0,-2.2,0,0,3608,25504,"sign-off FAIL: hold -2.2 ps FF (one shift path), 4 SI pins over slew, 3 unbuffered scan_out; IR 0.24%, gatesim, equiv, DRC, LVS pass"
 bank-signoff-5,prf_bank,final,61.8,0.0,1.3,0,1,3783,27906,"sign-off FAIL: 1 M3 corner-spacing marker, 8 nets without parasitics (bracketed names), power and IR not run, 5 SI pins over slew; hold buffers 8.77%"
 top-route-1,prf,detailed_route (stopped),-22.5,-46.0,-41.2,0,38,-,-,"global route clean but short of timing; detailed routing held 38 M5 spacing markers from iteration 4 to 21, stopped; rerun bounded at 8 iterations"
+top-route-2,prf,detailed_route,8.4,-,-69.8,0,38,-,-,"detailed routing bounded at 8 iterations: 38 markers on M5 at the banks' north edge (signal to VDD); hold -69.8 ps at FF on scan_in[7]; ECO stage not finished"

@@ -44,6 +44,25 @@ iteration  violations
 The markers were metal spacing on M5 (37) and one short. They held through
 twenty iterations of 1.5 to 6 minutes each, and the run was stopped at the
 21st. The top now bounds its router at 8 iterations, and its routing was
-started again from the global route with that bound. Where the M5 markers lie
-was not read, because the router writes its report only at the end; the
-north-edge pins are on M5 and are the first place to look.
+started again from the global route with that bound. That run ended in 38 minutes::
+
+    detailed route: 38 violations
+    detailed_route ss: setup 8.4 ps, hold 11.3 ps
+    detailed_route ff: setup 193.1 ps, hold -69.8 ps
+
+Every marker lies at y = 73.04 to 73.11 um on M5, just above the banks' north
+edge, between a net into a bank pin and VDD::
+
+    srcs: net:bank_swap_data\[78\] net:VDD
+    bbox = (137.7120, 73.0430) - (137.7120, 73.1130) on Layer M5
+
+So the top's M5 supply wiring meets the wires that reach the bank pins, which
+sit on M5 along the bank's north edge. The top's grid must keep M5 clear of
+that edge, or the bank pins move to another layer; neither is done yet.
+
+Setup at SS rose from -22.5 ps after global routing to +8.4 ps on extracted
+parasitics. Hold at FF is -69.8 ps from ``scan_in[7]`` to the first cell of its chain, and
+-17.3 ps on the functional paths (``cmd_data[29]`` to the command unit's opcode
+register). The ECO stage, which
+repairs hold on the routed database, was running when the session's runs
+ended. The top has no final database, GDS or sign-off run yet.

@@ -6,7 +6,7 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 The picture shows the top level after placement (commit b1513f7): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank is in doc/images/prf_bank_final.png.
 
-**Status: not signed off.** Both levels have scan chains, clock trees and global routes without overflow, and the bank is routed to GDS with its views (runs/bank_signoff_3.rst). The bank's sign-off fails on the rows in `signoff/pending`. The top's detailed routing held 38 M5 spacing markers (runs/top_route_1.rst), and its GDS and sign-off are the open work. Each miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** Both levels have scan chains, clock trees and global routes without overflow, and the bank is routed to GDS with its views (runs/bank_signoff_3.rst). The bank's sign-off fails on the rows in `signoff/pending`. The top's detailed routing ended with 38 M5 markers where its supply wiring meets the wires into the bank pins (runs/top_route_1.rst), and its ECO, GDS and sign-off are the open work. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -18,8 +18,8 @@ Bank figures are from `signoff run signoff/prf_bank.toml` on the routed bank (ru
 | writes per cycle, spread evenly | at least 3.99 | 4.000 | bench `+test=workload` |
 | edge-to-edge read, no contention | at most 5 cycles | 4 | bench `+test=latency` |
 | checkpoint restore, no contention | at most 14 cycles | 13 | bench `+test=latency` |
-| setup, all modes, SS, 5% OCV | slack at least 0 | bank +61.8 ps in func and bist, more in shift and capture (sign-off); top -22.5 ps at SS after global route (flow, `impl` mode) | runs/bank_signoff_3.rst; runs/top_clock_tree.rst |
-| hold at SS and FF | slack at least 0 | bank +1.3 ps at FF (sign-off); top -41.2 ps at FF after global route (flow); functional inputs in shift and capture about -535 ps at SS against the pin (flat timing before routing) | runs/bank_signoff_3.rst; runs/top_clock_tree.rst |
+| setup, all modes, SS, 5% OCV | slack at least 0 | bank +61.8 ps in func and bist, more in shift and capture (sign-off); top +8.4 ps at SS after detailed routing (flow, `impl` mode, extracted) | runs/bank_signoff_3.rst; runs/top_route_1.rst |
+| hold at SS and FF | slack at least 0 | bank +1.3 ps at FF (sign-off); top -69.8 ps at FF after detailed routing (flow; scan_in to its chain, -17.3 ps on functional paths); functional inputs in shift and capture about -535 ps at SS against the pin (flat timing before routing) | runs/bank_signoff_3.rst; runs/top_route_1.rst |
 | port budgets (500/680/440 in, 560/440 out, scan 3.2 of 8 ns) | as stated | in the SDC of every mode; early sign-off passes `sdc`, `constrained`, `exceptions` at both levels | CI, `signoff --early` |
 | SLVT share at each level | at most 25% | bank 0.5% (final), top 1.5% (after the tree) | `flow/checks/slvt_share.sh` |
 | skew within each shift group | at most 100 ps | groups 0 to 3: 24.8 ps at SS; group 4: 125.0 ps before the lockup latches moved to their nearest leaf net, not yet measured after | `flow/checks/shift_skew.sh`, doc/checks.rst |
