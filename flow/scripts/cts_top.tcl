@@ -195,7 +195,9 @@ proc delay_net {iterms name} {
   if {$driver ne ""} {
     lassign [$driver getLocation] x y
   } else {
-    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+    set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [$pin_box xMin]
+    set y [$pin_box yMin]
   }
   set loads [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
   insert_buffer -buffer_cell $bank_clock_buffer -net [$net getName] -load_pins $loads \
