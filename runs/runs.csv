@@ -20,3 +20,5 @@ bank-signoff-3,prf_bank,final,75.4,0.0,-2.2,0,0,3608,25504,"sign-off FAIL: hold 
 bank-signoff-5,prf_bank,final,61.8,0.0,1.3,0,1,3783,27906,"sign-off FAIL: 1 M3 corner-spacing marker, 8 nets without parasitics (bracketed names), power and IR not run, 5 SI pins over slew; hold buffers 8.77%"
 top-route-1,prf,detailed_route (stopped),-22.5,-46.0,-41.2,0,38,-,-,"global route clean but short of timing; detailed routing held 38 M5 spacing markers from iteration 4 to 21, stopped; rerun bounded at 8 iterations"
 top-route-2,prf,detailed_route,8.4,-,-69.8,0,38,-,-,"detailed routing bounded at 8 iterations: 38 markers on M5 at the banks' north edge (signal to VDD); hold -69.8 ps at FF on scan_in[7]; ECO stage not finished"
+top-cts-1,prf,cts,16.9,0.0,5.6,-,-,-,-,"tree on the top register clock only, bank clocks balanced (early bank views); scan-enable hold -478 ps before its multicycle; rd0_req_ready -24.2 ps before hold_young_reads was clocked early"
+top-stitch-1,prf,stitch,1.9,0.0,16.8,-,-,-,-,"16 top segments with lockup latches; scan_in hold -470 ps at SS mended by HB4xp67 cells, 10 rounds"

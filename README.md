@@ -10,7 +10,7 @@ The picture shows the top level after placement (commit b1513f7): the four banks
 
 ## Targets and measured results
 
-Bank figures are from `signoff run signoff/prf_bank.toml` on the routed bank (runs/bank_signoff_2.rst and runs/bank_signoff_3.rst). Top figures are from the flow's own reports, with the bank's timing views, and are marked so.
+Bank figures are from `signoff run signoff/prf_bank.toml` on the routed bank built with the flow of commit 546e54c (runs/bank_signoff_3.rst; IR from the build of commit c94eb81, runs/bank_signoff_2.rst). Top figures are from the flow's own reports with the bank's timing views: the tree at commit eab1231, routing at commit 7f84991 (runs/top_clock_tree.rst, runs/top_route_1.rst). Chain, shift, SLVT and IR checks ran at commits 9d8b12e and 91824af on the databases named in the table. Bench figures are from commit e0e7691 and unchanged since.
 
 | target | specification | measured | run |
 |---|---|---|---|
