@@ -22,3 +22,4 @@ top-route-1,prf,detailed_route (stopped),-22.5,-46.0,-41.2,0,38,-,-,"global rout
 top-route-2,prf,detailed_route,8.4,-,-69.8,0,38,-,-,"detailed routing bounded at 8 iterations: 38 markers on M5 at the banks' north edge (signal to VDD); hold -69.8 ps at FF on scan_in[7]; ECO stage not finished"
 top-cts-1,prf,cts,16.9,0.0,5.6,-,-,-,-,"tree on the top register clock only, bank clocks balanced (early bank views); scan-enable hold -478 ps before its multicycle; rd0_req_ready -24.2 ps before hold_young_reads was clocked early"
 top-stitch-1,prf,stitch,1.9,0.0,16.8,-,-,-,-,"16 top segments with lockup latches; scan_in hold -470 ps at SS mended by HB4xp67 cells, 10 rounds"
+capture-inputs,prf,detailed_route (analysis),8.8,-,-399.1,-,-,-,-,"capture-mode hold from functional inputs against the pin -399.1 ps at FF on every input endpoint; func input setup slack median +156 ps at SS, so no input delay closes both"

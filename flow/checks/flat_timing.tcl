@@ -10,10 +10,28 @@ proc worst {side} {
   return [format %.1f [sta::time_sta_ui $slack]]
 }
 
-# With SE held at 1, as in shift, OpenSTA disables the clock gates'
-# unconditioned CLK to GCLK arc, the only one with a rising delay, so every
-# register behind a gate loses its checks. The kit's flops and latches whose
-# clock pin sees no rising edge are counted, and any fails the session.
+# scan_en held at 1 stops every rising edge through the clock gates in
+# OpenSTA, so in shift the case moves to the scan flops' SE pins and the
+# gates' SE is left free.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set enable_register [get_cells -quiet {u_shift_clock_gen/scan_enable_q*}]
+  if {[llength $enable_register] != 1} {
+    error "no single scan enable register in u_shift_clock_gen"
+  }
+  unset_case_analysis [get_pins -of_objects $enable_register -filter "direction == output"]
+  # the register is constant in shift, as the SDC's case had it
+  set_false_path -from $enable_register
+  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+  if {[llength $scan_enables] == 0} {
+    error "no scan flop SE pins"
+  }
+  set_case_analysis 1 $scan_enables
+  puts "flat_timing: $mode $corner SE held at 1 on [llength $scan_enables] scan flops"
+}
+
+# The kit's flops and latches whose clock pin sees no rising edge are
+# counted, and any fails the session.
 sta::worst_slack_cmd max
 set registers 0
 set blind {}
