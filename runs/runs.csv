@@ -23,3 +23,4 @@ top-route-2,prf,detailed_route,8.4,-,-69.8,0,38,-,-,"detailed routing bounded at
 top-cts-1,prf,cts,16.9,0.0,5.6,-,-,-,-,"tree on the top register clock only, bank clocks balanced (early bank views); scan-enable hold -478 ps before its multicycle; rd0_req_ready -24.2 ps before hold_young_reads was clocked early"
 top-stitch-1,prf,stitch,1.9,0.0,16.8,-,-,-,-,"16 top segments with lockup latches; scan_in hold -470 ps at SS mended by HB4xp67 cells, 10 rounds"
 capture-inputs,prf,detailed_route (analysis),8.8,-,-399.1,-,-,-,-,"capture-mode hold from functional inputs against the pin -399.1 ps at FF on every input endpoint; func input setup slack median +156 ps at SS, so no input delay closes both"
+bank-signoff-6,prf_bank,final,79.5,0.0,4.3,0,0,3611,25521,"SIGNOFF PASS (recorded): ECO slew repair at 20% margin (9 buffers), 0 routing markers, IR 0.235%, power 12.81 mW; hold buffers 4.32%"

@@ -6,64 +6,75 @@ read_clocked_constraints [list read_extracted_parasitics $build/detailed_route.s
 report_timing_summary eco_before
 
 set block [ord::get_db_block]
-set misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0 \
-  || min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
+set setup_misses [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
+set hold_misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0}]
+# Sign-off's slow extraction read chain hops at 0.366 ns against the 0.32 ns
+# limit where this extraction saw no miss (runs/bank_signoff_3.rst), so
+# repair_design runs in every case with a 20% slew margin; the stage routes
+# again only if it or the hold repair changed a cell.
+set slew_margin 20
+puts "eco: setup misses $setup_misses, hold misses $hold_misses, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses at the limits"
 
-if {!$misses} {
-  puts "eco: no setup or hold miss on the extracted database, nothing to change"
-}
-if {$misses} {
-  # Only new and resized cells move, and only their nets are routed again.
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
+# Only new and resized cells move, and only their nets are routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
+}
 
-  global_route -start_incremental
-  # hold margin on extracted parasitics, in ps
-  set eco_hold_margin 8
-  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  repair_design -slew_margin 10
-  repair_timing -hold -hold_margin $eco_hold_margin
+global_route -start_incremental
+# hold margin on extracted parasitics, in ps
+set eco_hold_margin 8
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_design -slew_margin $slew_margin -cap_margin 10
+
+# setup with SLVT allowed, as after the tree; hold with LVT and RVT only
+if {$setup_misses} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use_cells
-
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      $inst setPlacementStatus PLACED
-      lappend changed $inst
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
+  repair_timing -setup -setup_margin 5 -skip_last_gasp
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
-if {!$misses || [llength $changed] == 0} {
+if {$setup_misses || $hold_misses} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+set_dont_use_cells
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
+if {[llength $changed] == 0} {
   save_stage eco
   file copy -force $build/detailed_route.spef $build/eco.spef
   report_timing_summary eco
