@@ -28,8 +28,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# bank supply pins on M6 join the M7 straps
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells prf_bank
+# bank supply pins on M6 join the M7 straps. The core grid's M5 straps stop
+# short of each bank's north edge: ending at the edge, each one left a
+# spacing marker against a net into a bank pin beside it
+# (runs/top_route_1.rst).
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells prf_bank \
+  -halo [list 0 0 0 $bank_strap_clearance]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.08
 
 # the context RAMs' M4 rails join the M5 straps that cross them
