@@ -71,7 +71,24 @@ from = ["test_rst_n"]
 reason = "generator reset pin, asynchronous to test_clk, into the two-flop synchronizer on test_clk"
 
 [[inserted]]
-hold = { test_mode = 0, scan_en = 0 }
+hold = { test_mode = 0, scan_en = 0, "prf_bank/scan_in" = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "scan flops and chains are added after synthesis, and test_mode and scan_en are low in functional mode"
+reason = "scan flops and chains are added after synthesis, and test_mode and scan_en are low in functional mode; the banks' scan inputs, tied low at synthesis, carry the chains afterwards and are read only while scan_en is high"
+
+# netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches, one at each chain's crossing from the top's segment into a bank's"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]",
+  "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
+reason = "bits of the command word that no field uses, ignored as doc/interface.rst states"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[22]", "rsp_data[23]", "rsp_data[27]"]
+reason = "status codes end at 0x6, so bit 27 stays low, and no response sets data bits 22 and 23"

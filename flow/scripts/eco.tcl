@@ -6,79 +6,86 @@ read_clocked_constraints [list read_extracted_parasitics $build/detailed_route.s
 report_timing_summary eco_before
 
 set block [ord::get_db_block]
-set setup_misses [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
-set hold_misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0}]
-# Sign-off's slow extraction read chain hops at 0.366 ns against the 0.32 ns
-# limit where this extraction saw no miss (runs/bank_signoff_3.rst), so
-# repair_design runs in every case with a 20% slew margin; the stage routes
-# again only if it or the hold repair changed a cell.
-set slew_margin 20
-puts "eco: setup misses $setup_misses, hold misses $hold_misses, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses at the limits"
-
-# Only new and resized cells move, and only their nets are routed again.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# The router's new wires can cost the repaired paths some of their margin,
+# so the stage repeats on the new extraction while slack misses, up to three
+# rounds. The first round runs in any case, for slew.
+set spef $build/detailed_route.spef
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set setup_misses [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
+  set hold_misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0}]
+  # Sign-off's slow extraction read chain hops at 0.366 ns against the 0.32 ns
+  # limit where this extraction saw no miss (runs/bank_signoff_3.rst), so
+  # repair_design runs in every case with a 20% slew margin; the stage routes
+  # again only if it or the hold repair changed a cell.
+  set slew_margin 20
+  if {$round > 1 && !$setup_misses && !$hold_misses} {
+    break
   }
-}
+  puts "eco: round $round, setup misses $setup_misses, hold misses $hold_misses, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses at the limits"
 
-global_route -start_incremental
-# hold margin on extracted parasitics, in ps
-set eco_hold_margin 8
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_design -slew_margin $slew_margin -cap_margin 10
-
-# setup with SLVT allowed, as after the tree; hold with LVT and RVT only
-if {$setup_misses} {
-  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  set_dont_use_cells
-  repair_timing -setup -setup_margin 5 -skip_last_gasp
-  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-}
-if {$setup_misses || $hold_misses} {
-  repair_timing -hold -hold_margin $eco_hold_margin
-}
-set_dont_use_cells
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set nets [$net getName] $net
+  # Only new and resized cells move, and only their nets are routed again.
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+  global_route -start_incremental
+  # hold margin on extracted parasitics, in ps
+  set eco_hold_margin 8
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_design -slew_margin $slew_margin -cap_margin 10
+
+  # setup with SLVT allowed, as after the tree; hold with LVT and RVT only
+  if {$setup_misses} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use_cells
+    repair_timing -setup -setup_margin 10 -skip_last_gasp
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   }
-}
-puts "eco: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
-if {[llength $changed] == 0} {
-  save_stage eco
-  file copy -force $build/detailed_route.spef $build/eco.spef
-  report_timing_summary eco
-} else {
+  if {$setup_misses || $hold_misses} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  set_dont_use_cells
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: round $round, [llength $changed] cells added or resized, [dict size $nets] nets routed again"
+  if {[llength $changed] == 0} {
+    break
+  }
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
   # The router can stop on a pin beside a new cell that has lost its access
@@ -114,7 +121,14 @@ if {[llength $changed] == 0} {
   }
 
   save_stage eco
-  extract_routed_parasitics $build/eco.spef
-  read_clocked_constraints [list read_extracted_parasitics $build/eco.spef]
-  report_timing_summary eco
+  set spef $build/eco.spef
+  extract_routed_parasitics $spef
+  read_clocked_constraints [list read_extracted_parasitics $spef]
+  report_timing_summary eco_round$round
 }
+
+save_stage eco
+if {$spef ne "$build/eco.spef"} {
+  file copy -force $spef $build/eco.spef
+}
+report_timing_summary eco
