@@ -2,15 +2,15 @@
 
 SanJoaquin-PRF is the checkpointed integer register file of a two-thread server core. It holds 128 physical 64-bit registers in four banks, serves eight reads and four writes a cycle, takes a one-cycle checkpoint or abort of a thread, spills older checkpoints to two 64x64 register-file macros in each bank, and parks whole thread contexts in two 64x256 macros at the top. It is built in the ASAP7 PDK for 800 MHz at SS (0.63 V, 100 C), with staggered scan shift on a 625 MHz test clock. The bank `prf_bank` is hardened once and placed four times (`u_bank0` to `u_bank3`) under the top level `prf`.
 
-![placed top level](doc/images/prf_placed.png)
+![routed top level](doc/images/prf_final.png)
 
-The picture shows the top level after placement (commit b1513f7): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank is in doc/images/prf_bank_final.png.
+The picture shows the top level routed to GDS (flow of commit 7aab431, runs/top_route_2.rst): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank is in doc/images/prf_bank_final.png.
 
-**Status: not signed off.** Both levels have scan chains, clock trees and global routes without overflow, and the bank is routed to GDS with its views (runs/bank_signoff_3.rst). The bank's sign-off fails on the rows in `signoff/pending`. The top's detailed routing ended with 38 M5 markers where its supply wiring meets the wires into the bank pins (runs/top_route_1.rst), and its ECO, GDS and sign-off are the open work. Each miss stands in `signoff/pending` with its figure.
+**Status: the bank is signed off, the top is not.** `signoff run signoff/prf_bank.toml` ends in SIGNOFF PASS on the bank built with the flow of commit 0030e68, recorded in runs/signoff.csv (runs/bank_signoff_4.rst). The top is routed to GDS with 0 routing violations. Its sign-off ran in groups: layout, LVS, equivalence, structure, crossings and most timing checks pass, and the misses stand in `signoff/pending` with their figures (runs/top_route_2.rst). The largest is hold in shift and capture from the functional inputs, which the limits time against the pin and the functional budgets cannot absorb (runs/capture_inputs.rst).
 
 ## Targets and measured results
 
-Bank figures are from `signoff run signoff/prf_bank.toml` on the routed bank built with the flow of commit 546e54c (runs/bank_signoff_3.rst; IR from the build of commit c94eb81, runs/bank_signoff_2.rst). Top figures are from the flow's own reports with the bank's timing views: the tree at commit eab1231, routing at commit 7f84991 (runs/top_clock_tree.rst, runs/top_route_1.rst). Chain, shift, SLVT and IR checks ran at commits 9d8b12e and 91824af on the databases named in the table. Bench figures are from commit e0e7691 and unchanged since.
+Bank figures are from `signoff run signoff/prf_bank.toml` on the bank built with the flow of commit 0030e68 (runs/bank_signoff_4.rst). Top figures are from `signoff run signoff/prf.toml --only ...` in groups on the top built with the flow of commit 7aab431 (runs/top_route_2.rst), and the project's checks ran on that top with that bank. Bench figures are from commit e0e7691 and unchanged since.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -18,20 +18,20 @@ Bank figures are from `signoff run signoff/prf_bank.toml` on the routed bank bui
 | writes per cycle, spread evenly | at least 3.99 | 4.000 | bench `+test=workload` |
 | edge-to-edge read, no contention | at most 5 cycles | 4 | bench `+test=latency` |
 | checkpoint restore, no contention | at most 14 cycles | 13 | bench `+test=latency` |
-| setup, all modes, SS, 5% OCV | slack at least 0 | bank +61.8 ps in func and bist, more in shift and capture (sign-off); top +8.4 ps at SS after detailed routing (flow, `impl` mode, extracted) | runs/bank_signoff_3.rst; runs/top_route_1.rst |
-| hold at SS and FF | slack at least 0 | bank +1.3 ps at FF (sign-off); top -69.8 ps at FF after detailed routing (flow; scan_in to its chain, -17.3 ps on functional paths); functional inputs in shift and capture about -535 ps at SS against the pin (flat timing before routing) | runs/bank_signoff_3.rst; runs/top_route_1.rst |
-| port budgets (500/680/440 in, 560/440 out, scan 3.2 of 8 ns) | as stated | in the SDC of every mode; early sign-off passes `sdc`, `constrained`, `exceptions` at both levels | CI, `signoff --early` |
-| SLVT share at each level | at most 25% | bank 0.5% (final), top 1.5% (after the tree) | `flow/checks/slvt_share.sh` |
-| skew within each shift group | at most 100 ps | groups 0 to 3: 24.8 ps at SS; group 4: 125.0 ps before the lockup latches moved to their nearest leaf net, not yet measured after | `flow/checks/shift_skew.sh`, doc/checks.rst |
-| hold buffers at each level | under 8% of cell area | bank 8.77% (4,552 buffers; the chains' extra margin, since removed); top not measured | `flow/checks/hold_buffers.sh` |
-| static IR drop, functional workload | bank 0.6%, top 1.8% at 1.0 times power | bank 0.24% (runs/bank_signoff_2.rst; not analysed on the last build, whose SPEF lacks four nets); top not run | runs/bank_signoff_3.rst |
-| static IR drop, shift workload | bank 0.75%, top 2.25% at 1.25 times power | bank 0.057%, top 1.071% (after the trees, placement parasitics) | `flow/checks/shift_ir.sh` |
-| scan chains | 16, within 5%, lockup latch at each crossing | 16 chains of 1,377 or 1,378 cells (0.07%), 16 DLLx1 crossings | `flow/checks/chains.sh` on the bank's final netlist and the top's stitched one |
-| scan shift simulation, 16 chains | passes | passes on the bank's final netlist and the top's stitched one (4,142 frames, 44,210 scan_out bits, 110,230 cell checks); the top's final netlist not run | `flow/checks/scan_shift.sh` |
-| BIST on all ten macros | passes on the final netlist | the bank's final netlist passes every bench run, BIST with faults included (gatesim); the top's not run | runs/bank_signoff_3.rst |
-| bank cells | about 24,000 planned | 22,482 at synthesis, 27,906 placed | runs/bank_signoff_3.rst |
-| top cells of its own | about 16,000 planned | 32,753 at synthesis (13,872 in the response buffers) | runs/top_synthesis.rst |
-| bank outline | 3:2 at 54% | 103.95 x 70.74 um (7,353 um2), 64.6% utilization at sign-off | runs/bank_signoff_3.rst |
+| setup, all modes, SS, 5% OCV | slack at least 0 | bank +79.5 ps (sign-off); top -14.0 ps in func and bist after one ECO round, +104.0 ps in shift, +334.9 ps in capture (sign-off); flat -46.3 ps on write_block into u_bank0 | runs/bank_signoff_4.rst; runs/top_route_2.rst |
+| hold at SS and FF | slack at least 0 | bank +4.3 ps at FF (sign-off); top -6.6 ps at FF in func and bist (sign-off), -402.1 ps at FF and -623.1 ps at SS in shift and capture from the functional inputs against the pin | runs/bank_signoff_4.rst; runs/top_route_2.rst; runs/capture_inputs.rst |
+| port budgets (500/680/440 in, 560/440 out, scan 3.2 of 8 ns) | as stated | in the SDC of every mode; sign-off's `sdc` passes on the signed-off bank, and on the routed top fails only the scan outputs' own [0, 0] ns functional budget | runs/bank_signoff_4.rst; runs/top_route_2.rst |
+| SLVT share at each level | at most 25% | bank 0.5%, top 1.6% (final) | `flow/checks/slvt_share.sh` |
+| skew within each shift group | at most 100 ps | 77.6 ps worst (group 4 at SS), banks 27.8 ps (final netlists, extracted) | `flow/checks/shift_skew.sh` |
+| hold buffers at each level | under 8% of cell area | bank 4.32%, top 5.53% (final) | `flow/checks/hold_buffers.sh` |
+| static IR drop, functional workload | bank 0.6%, top 1.8% at 1.0 times power | bank 0.235% (sign-off); top not run | runs/bank_signoff_4.rst |
+| static IR drop, shift workload | bank 0.75%, top 2.25% at 1.25 times power | bank 0.057%, top 1.109% (final databases and SPEF; the top fed over its whole M9 pins) | `flow/checks/shift_ir.sh` |
+| scan chains | 16, within 5%, lockup latch at each crossing | 16 chains of 1,377 or 1,378 cells (0.07%), 16 DLLx1 crossings (final netlists) | `flow/checks/chains.sh` |
+| scan shift simulation, 16 chains | passes | passes on the final netlists of both levels (4,142 frames, 44,210 scan_out bits, 110,230 cell checks) | `flow/checks/scan_shift.sh` |
+| BIST on all ten macros | passes on the final netlist | the bank's final netlist passes every bench run, BIST with faults included (gatesim, runs/bank_signoff_4.rst); the top's final netlist not run | runs/bank_signoff_4.rst |
+| bank cells | about 24,000 planned | 22,482 at synthesis, 25,521 placed | runs/bank_signoff_4.rst |
+| top cells of its own | about 16,000 planned | 32,753 at synthesis (13,872 in the response buffers), 38,971 standard cells in the final database | runs/top_synthesis.rst; runs/top_route_2.rst |
+| bank outline | 3:2 at 54% | 103.95 x 70.74 um (7,353 um2), 62.0% utilization at sign-off | runs/bank_signoff_4.rst |
 | block outline | wide rectangle, channels at most 12 um | 499.72 x 129.60 um (64,764 um2), channels 10.10 um | runs/placement.rst |
 
 RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is that of commit cb16f9d, which no run of the back end has called to change. After freeze an RTL change needs a reason from a report, a review finding or a failing test, written in its commit.
