@@ -26,3 +26,4 @@ capture-inputs,prf,detailed_route (analysis),8.8,-,-399.1,-,-,-,-,"capture-mode 
 bank-signoff-6,prf_bank,final,79.5,0.0,4.3,0,0,3611,25521,"SIGNOFF PASS (recorded): ECO slew repair at 20% margin (9 buffers), 0 routing markers, IR 0.235%, power 12.81 mW; hold buffers 4.32%"
 top-route-3,prf,detailed_route (refused),-64.9,-,-45.5,0,-,-,-,"global route on the new bank views below the floors (-62/-45 ps): swapin_valid into u_bank0 through a 204 um net at 734 ps slew; floors -70/-50, ECO repairs"
 top-route-4,prf,final,-14.0,-,-623.1,0,0,4673,38971,"routed to GDS, 0 markers (M5 straps clear of the bank edge); one ECO round; sign-off in groups: layout, LVS, equiv, structure, crossings pass; shift/capture input hold -402 ps FF, func -14.0/-6.6 ps, 229 slew pins, generator registers without a tree"
+top-trial-1,prf,detailed_route,-23.6,-72.0,-42.8,0,0,-,-,"exploratory run outside make on the previous bank views with the M5 straps clear of the bank edge: 0 routing violations in 7 iterations; its ECO with the setup branch reached +6.9 ps / +8.0 ps before rerouting, stopped"

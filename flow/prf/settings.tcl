@@ -74,12 +74,9 @@ set hold_margin 12
 # routing stops short of detailed routing on overflow or on slack below these, in ps
 # Global routing read -64.9 ps on swapin_valid into u_bank0, through a 204 um
 # net whose 734 ps slew the routed ECO's slew repair takes up, and -45.5 ps of
-# hold at FF, which the ECO repairs on extracted data.
+# hold at FF, mostly on delay cells sized on placement parasitics. The ECO
+# stage repairs both on extracted data.
 set route_setup_floor -70
-# Hold after global routing read -41 ps at FF from scan_in to the first cell
-# of a chain, whose delay cells were sized on placement parasitics. The routed
-# ECO stage repairs hold on extracted data, so hold alone does not hold
-# routing back at the top.
 set route_hold_floor -50
 # The top's routing reached 38 M5 spacing markers by its fourth iteration
 # and held them through twenty more, 1.5 to 6 minutes each.

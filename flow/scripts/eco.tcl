@@ -11,14 +11,16 @@ set block [ord::get_db_block]
 # rounds. The first round runs in any case, for slew.
 set spef $build/detailed_route.spef
 set eco_rounds 3
+# Sign-off's slow extraction read chain hops at 0.366 ns against the 0.32 ns
+# limit where this extraction saw no miss (runs/bank_signoff_3.rst), so
+# repair_design runs in every round with a 20% slew margin; a round routes
+# again only if it or the timing repair changed a cell.
+set slew_margin 20
+# hold margin on extracted parasitics, in ps
+set eco_hold_margin 8
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_misses [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
   set hold_misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0}]
-  # Sign-off's slow extraction read chain hops at 0.366 ns against the 0.32 ns
-  # limit where this extraction saw no miss (runs/bank_signoff_3.rst), so
-  # repair_design runs in every case with a 20% slew margin; the stage routes
-  # again only if it or the hold repair changed a cell.
-  set slew_margin 20
   if {$round > 1 && !$setup_misses && !$hold_misses} {
     break
   }
@@ -34,8 +36,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   global_route -start_incremental
-  # hold margin on extracted parasitics, in ps
-  set eco_hold_margin 8
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_design -slew_margin $slew_margin -cap_margin 10
 
