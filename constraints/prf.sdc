@@ -175,11 +175,13 @@ if {$mode in $scan_modes} {
 # bit. Each pin gets 3.2 ns of the 8 ns frame against its group's shift
 # clock. In the functional modes the chains hold functional values that
 # nothing samples, so the pins ask nothing of the outside. A 40% share of the
-# core cycle left bank 3's scan_out 186 ps short across the block.
+# core cycle left bank 3's scan_out 186 ps short across the block. Sign-off
+# wants a clocked output to leave the outside some time against the mean
+# clock arrival, so scan_out keeps 100 ps of the core cycle.
 if {$mode in {func bist}} {
   set_input_delay {*}$outside -max 0 [get_ports scan_in*]
   set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-  set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+  set_output_delay {*}$outside -max 100 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 } else {
   set_input_delay -clock shift_clk4 -max 3200 [get_ports scan_in*]

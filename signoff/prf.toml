@@ -24,13 +24,14 @@ sdc = ["constraints/prf.sdc"]
 
 # Pins that the specification budgets only in the scan modes. In the
 # functional modes the chains carry functional values that nothing samples,
-# so the scan pins ask nothing of the outside. The frame marker is a plain
-# test_clk output there, with 40% of the test_clk cycle.
+# so the scan pins ask nothing of the outside. A clocked output still leaves
+# the outside 100 ps. The frame marker is a plain test_clk output there, with
+# 40% of the test_clk cycle.
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_frame"]

@@ -78,7 +78,23 @@ set hold_margin 12
 # stage repairs both on extracted data.
 set route_setup_floor -70
 set route_hold_floor -50
+
 # The top's routing reached 38 M5 spacing markers by its fourth iteration
 # and held them through twenty more, 1.5 to 6 minutes each.
 set detailed_route_args {-droute_end_iter 8}
 set routing_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+
+# routed ECO
+# The test clock's port drove the shift clock generator's 15 registers and 5
+# gates with no tree, 94.3 ps of slew at TT against the 60 ps limit; the ECO
+# puts one buffer among them.
+set eco_port_clock_nets {test_clk}
+set eco_port_clock_buffer BUFx4_ASAP7_75t_L
+
+# power straps added at fill
+# With M8 at the bump pitch alone, sign-off's functional drop was 3.22% on
+# VDD (22.6 mV at the banks, 13.4 mV at the top's cells) against 1.8%,
+# mostly along M8 and M7. These straps brought a trial of the same analysis
+# to 1.37% on VDD. pdngen leaves out the VSS straps that would stand within
+# 1 um of a bump-pitch stripe, so VDD gets ten and VSS five.
+set m8_fill_straps {-width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.325}

@@ -7,8 +7,9 @@ report_timing_summary eco_before
 
 set block [ord::get_db_block]
 # The router's new wires can cost the repaired paths some of their margin,
-# so the stage repeats on the new extraction while slack misses, up to three
-# rounds. The first round runs in any case, for slew.
+# and new hold buffers have no parasitics until they are routed, so the
+# stage repeats on the new extraction while slack or slew misses, up to
+# three rounds. The first round runs in any case.
 set spef $build/detailed_route.spef
 set eco_rounds 3
 # Sign-off's slow extraction read chain hops at 0.366 ns against the 0.32 ns
@@ -18,13 +19,18 @@ set eco_rounds 3
 set slew_margin 20
 # hold margin on extracted parasitics, in ps
 set eco_hold_margin 8
+# port nets that the tree left unbuffered, from the level's settings
+if {![info exists eco_port_clock_nets]} {
+  set eco_port_clock_nets {}
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_misses [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
   set hold_misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0}]
-  if {$round > 1 && !$setup_misses && !$hold_misses} {
+  set slew_misses [sta::max_slew_violation_count]
+  if {$round > 1 && !$setup_misses && !$hold_misses && $slew_misses == 0} {
     break
   }
-  puts "eco: round $round, setup misses $setup_misses, hold misses $hold_misses, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses at the limits"
+  puts "eco: round $round, setup misses $setup_misses, hold misses $hold_misses, $slew_misses slew and [sta::max_capacitance_violation_count] capacitance misses at the limits"
 
   # Only new and resized cells move, and only their nets are routed again.
   set before [dict create]
@@ -36,6 +42,38 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   global_route -start_incremental
+  set clock_nets [dict create]
+  if {$round == 1} {
+    foreach port $eco_port_clock_nets {
+      set net [$block findNet $port]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] < 2} {
+        continue
+      }
+      # one buffer at the loads' centre, so that the port drives a single pin
+      set x 0
+      set y 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      set x [expr {$x / [llength $loads]}]
+      set y [expr {$y / [llength $loads]}]
+      insert_buffer -buffer_cell $eco_port_clock_buffer -net $port \
+        -load_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+        -location [list [microns $x] [microns $y]] -buffer_name ${port}_buffer -net_name ${port}_buffered
+      # insert_buffer can append a number to the names it is given
+      set buffered [[lindex $loads 0] getNet]
+      if {$buffered eq $net} {
+        error "eco: insert_buffer left the loads of $port on the port"
+      }
+      $buffered setSigType CLOCK
+      dict set clock_nets $port $net
+      dict set clock_nets [$buffered getName] $buffered
+      puts "eco: $port drives [llength $loads] pins through [$buffered getName]"
+    }
+  }
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_design -slew_margin $slew_margin -cap_margin 10
 
@@ -48,6 +86,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   if {$setup_misses || $hold_misses} {
     repair_timing -hold -hold_margin $eco_hold_margin
+    # Hold buffers on long nets broke the slew limit at sign-off (229 pins
+    # after the first top ECO), so slew is repaired again behind them.
+    repair_design -slew_margin $slew_margin -cap_margin 10
   }
   set_dont_use_cells
 
@@ -67,7 +108,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   check_placement -verbose
 
-  set nets {}
+  set nets $clock_nets
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
