@@ -161,15 +161,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     error "eco: detailed routing left $markers violations, more than the $routed before"
   }
 
+  # Extraction drops the router's patches from the session's database, and
+  # a later round or save then lost them (23,436 M2 minimum-area markers at
+  # sign-off), so the saved stage is extracted in a process of its own.
   save_stage eco
+  set saved 1
   set spef $build/eco.spef
-  extract_routed_parasitics $spef
+  exec env EXTRACT_STAGE=eco EXTRACT_SPEF=$spef openroad -no_init -no_splash -threads [ord::thread_count] \
+    -exit flow/scripts/extract.tcl >@stdout 2>@stderr
   read_clocked_constraints [list read_extracted_parasitics $spef]
   report_timing_summary eco_round$round
 }
 
-save_stage eco
-if {$spef ne "$build/eco.spef"} {
+if {![info exists saved]} {
+  save_stage eco
   file copy -force $spef $build/eco.spef
 }
 report_timing_summary eco
