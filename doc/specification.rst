@@ -406,7 +406,7 @@ M1, M2  east-west    followpin rails on every row, both levels
 M5      north-south  stripes of 0.12 um at a 5.4 um pitch, both levels
 M6      east-west    stripes of 0.288 um at a 5.4 um pitch, both levels, and the bank's supply pins
 M7      north-south  straps from M8 down to the band's M6 stripes and the banks' M6 pins
-M8      east-west    top stripes
+M8      east-west    top stripes at the bump pitch, and straps between them added after routing (ten VDD, five VSS)
 M9      north-south  top stripes, fed from bumps on a 50 um pitch that alternate VDD and VSS
 ======  ===========  ==============================================================================
 

@@ -27,3 +27,6 @@ bank-signoff-6,prf_bank,final,79.5,0.0,4.3,0,0,3611,25521,"SIGNOFF PASS (recorde
 top-route-3,prf,detailed_route (refused),-64.9,-,-45.5,0,-,-,-,"global route on the new bank views below the floors (-62/-45 ps): swapin_valid into u_bank0 through a 204 um net at 734 ps slew; floors -70/-50, ECO repairs"
 top-route-4,prf,final,-14.0,-,-623.1,0,0,4673,38971,"routed to GDS, 0 markers (M5 straps clear of the bank edge); one ECO round; sign-off in groups: layout, LVS, equiv, structure, crossings pass; shift/capture input hold -402 ps FF, func -14.0/-6.6 ps, 229 slew pins, generator registers without a tree"
 top-trial-1,prf,detailed_route,-23.6,-72.0,-42.8,0,0,-,-,"exploratory run outside make on the previous bank views with the M5 straps clear of the bank edge: 0 routing violations in 7 iterations; its ECO with the setup branch reached +6.9 ps / +8.0 ps before rerouting, stopped"
+top-route-5,prf,final,-2.8,-,-601.1,0,-,4738,39849,"ECO in three rounds with the test clock buffer (flow ECO -3.5/+8.7 ps); sign-off timing group: func setup -2.8 ps at SS, func hold +9.7 ps at FF, 16 slew pins, four lockup latches' clock slew; first whole run stopped after lvs gds/wires (two M2 end caps lost in streaming)"
+top-eco-trial-1,prf,eco (stopped),-34.9,-,-62.1,0,-,-,-,"M8 straps and an extraction at the start of the ECO: router reported 1,483,641 markers in its first pass and stopped on SIGSEGV"
+top-route-6,prf,final,-4.1,-,-601.5,0,32809,4738,39849,"M8 straps at fill, DEF end-cap tails dropped; first whole run SIGNOFF FAIL: 24 passed, routing and drc fail on patches lost to the ECO's in-session extraction; IR 1.545% over M9 stripes, 1.907% VDD at the bump points"

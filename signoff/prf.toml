@@ -38,6 +38,24 @@ name = ["scan_frame"]
 modes = ["func", "bist"]
 output_ns = [0.0, 0.640]
 
+# Bumps on a 50 um pitch, alternating VDD and VSS, stand where each net's M9
+# stripes cross its bump-pitch M8 stripes: 20 VDD and 30 VSS over the block.
+[power]
+sources.VDD = [
+  ["M9", 39.66, 39.66], ["M9", 89.66, 39.66], ["M9", 139.66, 39.66], ["M9", 189.66, 39.66], ["M9", 239.66, 39.66],
+  ["M9", 289.66, 39.66], ["M9", 339.66, 39.66], ["M9", 389.66, 39.66], ["M9", 439.66, 39.66], ["M9", 489.66, 39.66],
+  ["M9", 39.66, 89.66], ["M9", 89.66, 89.66], ["M9", 139.66, 89.66], ["M9", 189.66, 89.66], ["M9", 239.66, 89.66],
+  ["M9", 289.66, 89.66], ["M9", 339.66, 89.66], ["M9", 389.66, 89.66], ["M9", 439.66, 89.66], ["M9", 489.66, 89.66],
+]
+sources.VSS = [
+  ["M9", 14.66, 14.66], ["M9", 64.66, 14.66], ["M9", 114.66, 14.66], ["M9", 164.66, 14.66], ["M9", 214.66, 14.66],
+  ["M9", 264.66, 14.66], ["M9", 314.66, 14.66], ["M9", 364.66, 14.66], ["M9", 414.66, 14.66], ["M9", 464.66, 14.66],
+  ["M9", 14.66, 64.66], ["M9", 64.66, 64.66], ["M9", 114.66, 64.66], ["M9", 164.66, 64.66], ["M9", 214.66, 64.66],
+  ["M9", 264.66, 64.66], ["M9", 314.66, 64.66], ["M9", 364.66, 64.66], ["M9", 414.66, 64.66], ["M9", 464.66, 64.66],
+  ["M9", 14.66, 114.66], ["M9", 64.66, 114.66], ["M9", 114.66, 114.66], ["M9", 164.66, 114.66], ["M9", 214.66, 114.66],
+  ["M9", 264.66, 114.66], ["M9", 314.66, 114.66], ["M9", 364.66, 114.66], ["M9", 414.66, 114.66], ["M9", 464.66, 114.66],
+]
+
 # the banks are hardened once and placed four times
 [[macro]]
 name = "prf_bank"
