@@ -30,3 +30,5 @@ top-trial-1,prf,detailed_route,-23.6,-72.0,-42.8,0,0,-,-,"exploratory run outsid
 top-route-5,prf,final,-2.8,-,-601.1,0,-,4738,39849,"ECO in three rounds with the test clock buffer (flow ECO -3.5/+8.7 ps); sign-off timing group: func setup -2.8 ps at SS, func hold +9.7 ps at FF, 16 slew pins, four lockup latches' clock slew; first whole run stopped after lvs gds/wires (two M2 end caps lost in streaming)"
 top-eco-trial-1,prf,eco (stopped),-34.9,-,-62.1,0,-,-,-,"M8 straps and an extraction at the start of the ECO: router reported 1,483,641 markers in its first pass and stopped on SIGSEGV"
 top-route-6,prf,final,-4.1,-,-601.5,0,32809,4738,39849,"M8 straps at fill, DEF end-cap tails dropped; first whole run SIGNOFF FAIL: 24 passed, routing and drc fail on patches lost to the ECO's in-session extraction; IR 1.545% over M9 stripes, 1.907% VDD at the bump points"
+top-ir-1,prf,final (sign-off ir),-,-,-,-,-,-,-,"--only ir on the first top database (M8 at the bump pitch, fed over the M9 stripes): 3.224% VDD (22.6 mV at u_bank1), 2.511% VSS against 1.8%; power 73.63 mW; led to the M8 straps"
+top-ir-bumps,prf,final (sign-off ir),-,-,-,-,-,-,-,"--only ir on the top with the M8 straps, fed at the 20 VDD and 30 VSS bump points: 1.907% VDD (13.3 mV at u_bank0), VSS within 1.8%; bump points now in signoff/prf.toml"

@@ -15,8 +15,9 @@ ECO
 The ECO stage now repeats on its own extraction while setup, hold or slew
 misses, up to three rounds. In its first round it puts one BUFx4 among the
 test clock's 20 loads (the generator's 15 registers and its 5 clock gates),
-which the port drove directly. Each round repairs slew, then setup with SLVT
-allowed, then hold, then slew again behind the hold buffers::
+which the port drove directly. Each round of this run repaired slew, then
+setup with SLVT allowed, then hold, then slew again behind the hold
+buffers::
 
     eco: round 1, setup misses 1, hold misses 1, 147 slew and 0 capacitance misses at the limits
     eco: test_clk drives 20 pins through u_shift_clock_gen/test_clk_buffered14280
@@ -41,6 +42,8 @@ The second repair_design of each round found the new hold buffers' slew
 misses (61, 79 and 52 nets) but changed nothing. Those nets have no
 parasitics until they are routed (EST-0027), so the repair sees no wire. The
 next round repairs them on the new extraction, but the last round's stay.
+That second repair_design changed no cell in any round, so it was taken out
+of ``eco.tcl`` after the run.
 Sign-off reads 16 such pins, worst 0.360 ns against 0.32 ns at
 ``u_datapath/u_read_path/_11600_/A`` behind the hold buffer ``hold15043``.
 
@@ -182,7 +185,10 @@ to M9, so its figure is the lower of the two.
 Open
 ----
 
-The top's ECO must run again with the extraction in a process of its own,
-then fill and final, and a whole run. The VDD drop at the bump points needs
+The top's ECO ran again with the extraction in a process of its own (commit
+726d5c0, 84 minutes) and ended at -3.4 ps setup at SS and +8.7 ps hold at FF
+in its own timing, as before. Its database had not been through fill, final
+and sign-off when the session ended, so whether the routing and drc markers
+are gone is not known. A whole run follows. The VDD drop at the bump points needs
 more VDD current paths into the banks. The lockup latches' clock slew and
 the last round's slew misses need a repair that sees routed parasitics.

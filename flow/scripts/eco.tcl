@@ -86,9 +86,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   if {$setup_misses || $hold_misses} {
     repair_timing -hold -hold_margin $eco_hold_margin
-    # Hold buffers on long nets broke the slew limit at sign-off (229 pins
-    # after the first top ECO), so slew is repaired again behind them.
-    repair_design -slew_margin $slew_margin -cap_margin 10
   }
   set_dont_use_cells
 

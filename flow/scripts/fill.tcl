@@ -8,8 +8,7 @@ check_placement -verbose
 
 # power straps between the bump straps
 # M8 carries no signal, so straps added after routing leave every wire as
-# it is. Added ahead of the ECO's router, they stopped it (SIGSEGV after
-# 1.5 million markers in its first pass).
+# it is, and the ECO's router never sees them.
 if {[info exists m8_fill_straps]} {
   set_voltage_domain -name CORE -power VDD -ground VSS
   define_pdn_grid -name straps -voltage_domains CORE

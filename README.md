@@ -6,7 +6,7 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 The picture shows the top level routed to GDS (flow of commit c55a8e1, runs/top_route_3.rst): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank is in doc/images/prf_bank_final.png.
 
-**Status: the bank is signed off, the top is not.** `signoff run signoff/prf_bank.toml` ends in SIGNOFF PASS on the bank built with the flow of commit 0030e68, recorded in runs/signoff.csv (runs/bank_signoff_4.rst). The top's first whole run, `signoff run signoff/prf.toml` on the top built with the flow of commit c55a8e1, ended in SIGNOFF FAIL with 24 checks passed (runs/top_route_3.rst). Routing and DRC failed on markers left where the ECO's in-session extraction had dropped the router's patches. Commit 726d5c0 extracts in a separate process, and the top's ECO has not yet been rebuilt with it. Slack, clocks, electrical, IR at the bump points and the record stand in `signoff/pending` with their figures. The largest slack miss is hold in shift and capture from the functional inputs, which the limits time against the pin and the functional budgets cannot absorb (runs/capture_inputs.rst).
+**Status: the bank is signed off, the top is not.** `signoff run signoff/prf_bank.toml` ends in SIGNOFF PASS on the bank built with the flow of commit 0030e68, recorded in runs/signoff.csv (runs/bank_signoff_4.rst). The top's first whole run, `signoff run signoff/prf.toml` on the top built with the flow of commit c55a8e1, ended in SIGNOFF FAIL with 24 checks passed (runs/top_route_3.rst). Routing and DRC failed on markers left where the ECO's in-session extraction had dropped the router's patches. Commit 726d5c0 extracts in a separate process. The top's ECO ran again with it, and its database has not yet been through fill, final and sign-off. Slack, clocks, electrical, IR at the bump points and the record stand in `signoff/pending` with their figures. The largest slack miss is hold in shift and capture from the functional inputs, which the limits time against the pin and the functional budgets cannot absorb (runs/capture_inputs.rst).
 
 ## Targets and measured results
 
