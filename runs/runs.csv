@@ -32,3 +32,4 @@ top-eco-trial-1,prf,eco (stopped),-34.9,-,-62.1,0,-,-,-,"M8 straps and an extrac
 top-route-6,prf,final,-4.1,-,-601.5,0,32809,4738,39849,"M8 straps at fill, DEF end-cap tails dropped; first whole run SIGNOFF FAIL: 24 passed, routing and drc fail on patches lost to the ECO's in-session extraction; IR 1.545% over M9 stripes, 1.907% VDD at the bump points"
 top-ir-1,prf,final (sign-off ir),-,-,-,-,-,-,-,"--only ir on the first top database (M8 at the bump pitch, fed over the M9 stripes): 3.224% VDD (22.6 mV at u_bank1), 2.511% VSS against 1.8%; power 73.63 mW; led to the M8 straps"
 top-ir-bumps,prf,final (sign-off ir),-,-,-,-,-,-,-,"--only ir on the top with the M8 straps, fed at the 20 VDD and 30 VSS bump points: 1.907% VDD (13.3 mV at u_bank0), VSS within 1.8%; bump points now in signoff/prf.toml"
+top-route-7,prf,final,-3.9,-,-601.6,0,0,4738,39846,"ECO with each round extracted in its own process (flow e021fad): whole run SIGNOFF OPEN, 25 passed, routing 0 violations, drc 0 markers; open slack, clocks (lockup latch slew 68.9 ps), electrical (16 slew pins), ir 1.907% VDD at the bump points; recorded"
