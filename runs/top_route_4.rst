@@ -90,3 +90,27 @@ causes were read on this database:
   alternating every 5 um in place of the M8 straps at fill, to 1.16% and
   1.30%. Feeding each bump over 16 um of its M9 strap instead of one point
   gave only 1.67% on VDD.
+
+Flat timing and slew across the hierarchy
+-----------------------------------------
+
+The project's checks ran on this top with the signed-off bank. All passed
+but ``flat_timing``: func setup -41.1 ps at SS on swapin_valid into
+u_bank0/write_request_data[36], against +41.5 ps through the bank's view
+on the same path. Through the view the top's wire reaches
+``u_bank0/wr_data[36]`` with 472 ps of slew at SS, and the view's pins carry
+no transition limit, so neither the flow nor sign-off flags it. Flat, the
+bank's first cell on that pin (``hold4783``, a BUFx2) takes 261 ps with its
+wire, about 83 ps more than the view's setup arc allows for.
+
+``flow/checks/flat_timing.sh`` now also counts the pins over their slew
+limit in the flat netlists, and fails on any. On this top (func and shift
+only)::
+
+    flat_timing: func     SS          -41.1       27.9          0        109
+    flat_timing: func     FF          155.2       -5.5          0         15
+    flat_timing: FAIL worst setup -41.1 ps, hold -601.6 ps, slew misses 109 at most, over 4 runs, clocks propagated
+
+82 of the 109 are the first cells behind bank input pins (worst 597 ps at
+u_bank1/hold4747/A), 23 are the sign-off's 16 and their neighbours in the
+read path, and 4 are swap engine inputs.

@@ -65,8 +65,9 @@ wait
 failed=0
 runs=0
 worst_setup=
+worst_slew=
 worst_hold=
-printf 'flat_timing: %-8s %-6s %10s %10s %10s\n' mode corner setup hold unclocked
+printf 'flat_timing: %-8s %-6s %10s %10s %10s %10s\n' mode corner setup hold unclocked slew
 for mode in $modes; do
   for corner in $corners; do
     log=$out/${mode}_$corner.log
@@ -80,8 +81,15 @@ for mode in $modes; do
       failed=1
       continue
     fi
-    read -r setup hold unclocked <<< "$(echo "$line" | awk '{print $5, $7, $9}')"
-    printf 'flat_timing: %-8s %-6s %10s %10s %10s\n' "$mode" "$corner" "$setup" "$hold" "$unclocked"
+    read -r setup hold unclocked slew <<< "$(echo "$line" | awk '{print $5, $7, $9, $11}')"
+    printf 'flat_timing: %-8s %-6s %10s %10s %10s %10s\n' "$mode" "$corner" "$setup" "$hold" "$unclocked" "$slew"
+    if ! [[ $slew =~ ^[0-9]+$ ]]; then
+      echo "flat_timing: $mode $corner gave no slew count"
+      failed=1
+    elif [ "$slew" != 0 ]; then
+      echo "flat_timing: $mode $corner $slew pins over their slew limit (see $out/${mode}_$corner.slew.rpt)"
+      failed=1
+    fi
     if [ "$unclocked" != 0 ]; then
       grep -m 1 -E "^flat_timing: $mode $corner [0-9]+ of [0-9]+ registers see no rising" "$log"
       failed=1
@@ -92,6 +100,9 @@ for mode in $modes; do
         failed=1
       fi
     done
+    if [[ $slew =~ ^[0-9]+$ ]] && [ "$slew" -gt "${worst_slew:-0}" ]; then
+      worst_slew=$slew
+    fi
     worst_setup=$(awk -v a="$setup" -v b="${worst_setup:-$setup}" 'BEGIN { print (a == "none" || b == "none") ? "none" : (a < b ? a : b) }')
     worst_hold=$(awk -v a="$hold" -v b="${worst_hold:-$hold}" 'BEGIN { print (a == "none" || b == "none") ? "none" : (a < b ? a : b) }')
   done
@@ -107,7 +118,7 @@ else
     fi
   done
 fi
-summary="worst setup ${worst_setup:--} ps, hold ${worst_hold:--} ps over $runs runs, clocks $clocks"
+summary="worst setup ${worst_setup:--} ps, hold ${worst_hold:--} ps, slew misses ${worst_slew:-0} at most, over $runs runs, clocks $clocks"
 if [ $failed -ne 0 ] || [ $runs -eq 0 ]; then
   fail "$summary"
 fi

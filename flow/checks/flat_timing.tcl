@@ -54,4 +54,8 @@ if {[llength $blind] > 0} {
 set name ${mode}_$corner
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out/$name.max.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/$name.min.rpt
-puts "flat_timing: $mode $corner setup [worst max] hold [worst min] unclocked [llength $blind]"
+
+# Slew across the hierarchy: a bank's view gives its input pins no limit,
+# so only the flat netlist shows the slew at the bank's first cells.
+report_check_types -max_slew -violators -digits 1 > $out/$name.slew.rpt
+puts "flat_timing: $mode $corner setup [worst max] hold [worst min] unclocked [llength $blind] slew [sta::max_slew_violation_count]"
