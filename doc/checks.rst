@@ -72,7 +72,7 @@ The script times the whole block in OpenSTA, with each bank's netlist in place o
 
 The top's SPEF is read once and the bank's SPEF once for each bank instance, with ``read_spef -path u_bank0`` and so on. The SPEF is read after the SDC, because a port load set after ``read_spef`` is not timed until the SPEF is read again. A SPEF that ends between two nets reads without an error and leaves the nets after the cut without wires, so every driver of a load must then have parasitics. The drivers without parasitics are counted at the top and in each bank instance and printed for each corner. A driver that reaches no load has nothing to annotate and is not counted, such as a scan input of the top before its chains are stitched or one of the 430 dummy loads (``clkload*``) that the bank's clock tree leaves unconnected.
 
-Every pair of mode (``func``, ``bist``, ``shift``, ``capture``) and corner (SS, FF) is timed in a session of its own, four sessions at a time with one thread each. The script prints the worst setup and hold slack of each session in ps and the number of registers whose clock pin sees no rising clock edge, and writes the five worst paths of each path group to ``MODE_CORNER.max.rpt`` and ``MODE_CORNER.min.rpt``.
+Every pair of mode (``func``, ``bist``, ``shift``, ``capture``) and corner (SS, FF) is timed in a session of its own, four sessions at a time with one thread each. The script prints the worst setup and hold slack of each session in ps, the number of registers whose clock pin sees no rising clock edge and the number of pins over their slew limit, and writes the five worst paths of each path group to ``MODE_CORNER.max.rpt`` and ``MODE_CORNER.min.rpt`` and the pins over the slew limit to ``MODE_CORNER.slew.rpt``. The bank's timing view gives its input pins no transition limit, so a slow top net into a bank pin is seen only here, at the bank's first cell.
 
 Note that such registers would occur in ``shift``. The SDC holds the scan enable at 1 there, and the kit's ``ICGx1`` has its rising delay from ``CLK`` to ``GCLK`` only in an arc without a condition, beside two falling arcs with conditions. With the condition ``ENA + !ENA * SE`` true, OpenSTA disables the unconditioned arc, so no rising edge passes a clock gate. In ``shift`` the script therefore lifts the case analysis on ``scan_en`` and on the generator's scan enable register after reading the SDC, holds the ``SE`` pin of every scan flop at 1 instead (22,046 on the flat block), and leaves the gates' ``SE`` free. The scan enable register is constant in ``shift``, so paths from it are false there, as the SDC's case had them. Note that the kit's ``SDFHx1`` keeps an unconditioned hold and setup check from ``CLK`` to ``D`` beside those conditioned on ``!SE``, so the functional inputs' paths into the top's input registers are timed in ``shift`` as in ``capture``.
 
@@ -99,7 +99,7 @@ On routed data the command reads the netlists and parasitics that ``signoff`` wr
 
 A SPEF path without ``{corner}``, such as the flow's ``build/prf_bank/final.spef``, is read at both corners.
 
-The check fails on any negative setup or hold slack, on a register without a rising clock edge, on a driver of a load without parasitics, on a session that times no path, on a SPEF name that is not found in the netlists, and on a session that does not finish within ``TIMEOUT``. Recovery, removal and pulse width are not checked here.
+The check fails on any negative setup or hold slack, on a register without a rising clock edge, on any pin over its slew limit, on a driver of a load without parasitics, on a session that times no path, on a SPEF name that is not found in the netlists, and on a session that does not finish within ``TIMEOUT``. Recovery, removal and pulse width are not checked here.
 
 The first runs were made before the parasitic and clock edge counts existed, on netlists written from ``build/prf_bank/placed.odb`` and ``build/prf/placed.odb`` (taps removed) with ideal clocks. Without parasitics the wires have no delay, so these figures show that the script works and are not a timing result. Slacks are in ps.
 
@@ -129,6 +129,8 @@ capture  routed      +30.5     -534.9   +552.9    -322.6   0
 =======  ==========  ========  =======  ========  =======  ======================
 
 With ideal clocks the run fails on the setup miss in func and bist, a path between the levels from the swap engine's ``swapin_valid`` register to the ``write_request_data`` registers of ``u_bank0``, and on the registers without a rising edge in shift. The FF hold slack of +0.3 ps is the ``port_data`` path above. With propagated clocks, in both later runs, the hold misses run from functional input ports (``wr2_addr[6]``, ``wr1_addr[0]``, ``rd5_req_valid``) to the top's input registers, whose clock arrives about 750 ps after the pin's at SS, while the ports' minimum delay is 0 against the pin.
+
+The slew count was added after the recorded top of ``runs/top_route_4.rst``, whose flat netlists it failed with 109 pins over the limit at SS in func and shift (15 at FF), 82 of them the first cells behind bank input pins (worst 597 ps at ``u_bank1/hold4747/A`` against 320 ps).
 
 func and bist were not timed with propagated clocks. The SDC's false paths from ``clk`` to every ``SI`` pin (22,046 on the flat block) come before its ``at_mean_arrival test_clk``, and that call did not return within 15 minutes, while a copy of the SDC without those false paths was read in 23 s. A session stopped after ``TIMEOUT=300`` fails so::
 
