@@ -54,6 +54,7 @@ set scan_excluded {u_shift_clock_gen/*}
 set scan_chains 16
 set scan_banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set lockup_latch DLLx1_ASAP7_75t_L
+set lockup_clock_buffer BUFx4_ASAP7_75t_L
 set scan_band_height 2.16
 
 # clock tree and repair, in ps
@@ -66,8 +67,8 @@ set bank_clock_buffer BUFx4_ASAP7_75t_L
 set bank_clock_buffers_max 16
 # delay of one such buffer with its wire at SS, for the balance tolerance
 set bank_clock_step 25
-# registers clocked one buffer early, for the read ready outputs
-set early_clock_registers {u_cmd_unit/hold_young_reads*}
+# registers clocked one buffer early, for the read and write ready outputs
+set early_clock_registers {u_cmd_unit/hold_young_reads* u_cmd_unit/hold_young_writes*}
 set setup_margin 20
 set hold_margin 12
 
@@ -90,11 +91,8 @@ set routing_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 # puts one buffer among them.
 set eco_port_clock_nets {test_clk}
 set eco_port_clock_buffer BUFx4_ASAP7_75t_L
-
-# power straps added at fill
-# With M8 at the bump pitch alone, sign-off's functional drop was 3.22% on
-# VDD (22.6 mV at the banks, 13.4 mV at the top's cells) against 1.8%,
-# mostly along M8 and M7. These straps brought a trial of the same analysis
-# to 1.37% on VDD. pdngen leaves out the VSS straps that would stand within
-# 1 um of a bump-pitch stripe, so VDD gets ten and VSS five.
-set m8_fill_straps {-width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.325}
+# The banks' views give their input pins no transition limit. Flat timing
+# read 488 ps at u_bank0/wr_data[36] at SS, where the view allowed 83 ps
+# more than the bank's own cells took (runs/top_route_4.rst). The ECO holds
+# every data pin to the kit's 320 ps, in ps.
+set eco_data_slew_limit 320

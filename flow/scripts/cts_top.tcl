@@ -256,8 +256,10 @@ foreach {mode case nets_for} {func 0 after scan 1 before} {
 }
 
 # The read ready outputs run from hold_young_reads through every bank's
-# arbiter to the pins and missed their 560 ps budget by 24 ps after repair.
-# Their launching register takes its clock from the net above its leaf
+# arbiter to the pins and missed their 560 ps budget by 24 ps after repair,
+# and wr1_ready from hold_young_writes by 4 ps after the routed ECO, its
+# register clocked 36 ps after the port registers (runs/top_route_4.rst).
+# These launching registers take their clock from the net above their leaf
 # buffer, about one buffer earlier.
 foreach pattern $early_clock_registers {
   foreach inst [$block getInsts] {

@@ -3,15 +3,23 @@ read_libraries {SS FF}
 open_stage detailed_route
 set_parasitics
 read_clocked_constraints [list read_extracted_parasitics $build/detailed_route.spef]
+# A hardened block's timing view gives its input pins no transition limit,
+# so the level's settings can set one on every data pin through the clocks.
+proc limit_data_slew {} {
+  if {[info exists ::eco_data_slew_limit]} {
+    set_max_transition -data_path $::eco_data_slew_limit [all_clocks]
+  }
+}
+limit_data_slew
 report_timing_summary eco_before
 
 set block [ord::get_db_block]
 # The router's new wires can cost the repaired paths some of their margin,
 # and new hold buffers have no parasitics until they are routed, so the
 # stage repeats on the new extraction while slack or slew misses, up to
-# three rounds. The first round runs in any case.
+# four rounds. The first round runs in any case.
 set spef $build/detailed_route.spef
-set eco_rounds 3
+set eco_rounds 4
 # Sign-off's slow extraction read chain hops at 0.366 ns against the 0.32 ns
 # limit where this extraction saw no miss (runs/bank_signoff_3.rst), so
 # repair_design runs in every round with a 20% slew margin; a round routes
@@ -19,6 +27,8 @@ set eco_rounds 3
 set slew_margin 20
 # hold margin on extracted parasitics, in ps
 set eco_hold_margin 8
+# buffer for the loads over the slew limit
+set eco_slew_buffer BUFx4_ASAP7_75t_R
 # port nets that the tree left unbuffered, from the level's settings
 if {![info exists eco_port_clock_nets]} {
   set eco_port_clock_nets {}
@@ -31,6 +41,39 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
   puts "eco: round $round, setup misses $setup_misses, hold misses $hold_misses, $slew_misses slew and [sta::max_capacitance_violation_count] capacitance misses at the limits"
+  # Loads over the slew limit, on the extraction. After three rounds 16
+  # loads stayed over it at sign-off, on nets of a hold buffer, a repair
+  # buffer and three bank outputs, which repair_design left as they were on
+  # its own wire estimate (runs/top_route_4.rst). Each round buffers them
+  # below, and the last round repairs slew only.
+  set slew_nets [dict create]
+  if {$slew_misses > 0} {
+    report_check_types -max_slew -violators > $build/reports/eco_slew.rpt
+    set file [open $build/reports/eco_slew.rpt]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        # the database keeps the brackets in instance names escaped
+        set split [string last / $pin_name]
+        set inst [$block findInst [string map [list {[} {\[} {]} {\]}] [string range $pin_name 0 [expr {$split - 1}]]]]
+        if {$inst eq "NULL"} {
+          error "eco: no instance for the pin $pin_name"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          dict lappend slew_nets [[$iterm getNet] getName] $iterm
+        }
+      }
+    }
+    close $file
+  }
+  if {$round == $eco_rounds} {
+    if {$slew_misses == 0} {
+      break
+    }
+    set setup_misses 0
+    set hold_misses 0
+    puts "eco: round $round repairs slew only"
+  }
 
   # Only new and resized cells move, and only their nets are routed again.
   set before [dict create]
@@ -74,6 +117,40 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       puts "eco: $port drives [llength $loads] pins through [$buffered getName]"
     }
   }
+
+  # The loads over the limit get a buffer of their own, halfway between
+  # their driver and their centre, which splits the long wire.
+  dict for {name loads} $slew_nets {
+    set net [$block findNet $name]
+    set loads [lsort -unique $loads]
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver ne ""} {
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    insert_buffer -buffer_cell $eco_slew_buffer -net $name \
+      -load_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+      -location [list [microns $x] [microns $y]] -buffer_name slew_buffer -net_name slew_buffer_net
+  }
+  if {[dict size $slew_nets] > 0} {
+    # sharper edges can cost hold, in the last round too
+    set hold_after [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
+    puts [format "eco: %d nets buffered for slew, hold %.1f ps before routing" [dict size $slew_nets] $hold_after]
+    if {$hold_after < 0} {
+      set hold_misses 1
+    }
+  }
+
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_design -slew_margin $slew_margin -cap_margin 10
 
@@ -167,6 +244,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   exec env EXTRACT_STAGE=eco EXTRACT_SPEF=$spef openroad -no_init -no_splash -threads [ord::thread_count] \
     -exit flow/scripts/extract.tcl >@stdout 2>@stderr
   read_clocked_constraints [list read_extracted_parasitics $spef]
+  limit_data_slew
   report_timing_summary eco_round$round
 }
 

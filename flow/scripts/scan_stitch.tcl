@@ -424,6 +424,41 @@ set file [open $build/scan_chains.txt w]
 puts $file [join $description \n]
 close $file
 
+# lockup latch clocks
+# The latches stand at the banks' scan inputs, bank 0's at the die's west
+# edge 80 um from the nearest leaf buffer, and read up to 69 ps of clock
+# slew at TT against the 60 ps limit (runs/top_route_4.rst). The latches of
+# each bank take their leaf clock through a buffer beside them.
+estimate_parasitics -placement
+set latch_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_lockup_([0-9]+)$} [$inst getName] -> k]} {
+    dict lappend latch_groups [list [[[$inst findITerm CLK] getNet] getName] [expr {$k / 4}]] $inst
+  }
+}
+dict for {key latches} $latch_groups {
+  lassign $key clock_name bank_index
+  set x 0
+  set y 0
+  foreach latch $latches {
+    lassign [$latch getLocation] latch_x latch_y
+    incr x $latch_x
+    incr y $latch_y
+  }
+  set x [expr {$x / [llength $latches]}]
+  set y [expr {$y / [llength $latches]}]
+  set name scan_lockup_clock_$bank_index
+  insert_buffer -buffer_cell $lockup_clock_buffer -net $clock_name \
+    -load_pins [lmap latch $latches {format %s/CLK [$latch getName]}] \
+    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+  set buffered [[[lindex $latches 0] findITerm CLK] getNet]
+  if {[$buffered getName] eq $clock_name} {
+    error "insert_buffer left the lockup latches of bank $bank_index on $clock_name"
+  }
+  $buffered setSigType CLOCK
+  puts "scan stitch: [llength $latches] lockup latches of bank $bank_index on [$buffered getName] from $clock_name"
+}
+
 # long chain wires get buffers, shift paths their hold repair
 estimate_parasitics -placement
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
