@@ -33,3 +33,4 @@ top-route-6,prf,final,-4.1,-,-601.5,0,32809,4738,39849,"M8 straps at fill, DEF e
 top-ir-1,prf,final (sign-off ir),-,-,-,-,-,-,-,"--only ir on the first top database (M8 at the bump pitch, fed over the M9 stripes): 3.224% VDD (22.6 mV at u_bank1), 2.511% VSS against 1.8%; power 73.63 mW; led to the M8 straps"
 top-ir-bumps,prf,final (sign-off ir),-,-,-,-,-,-,-,"--only ir on the top with the M8 straps, fed at the 20 VDD and 30 VSS bump points: 1.907% VDD (13.3 mV at u_bank0), VSS within 1.8%; bump points now in signoff/prf.toml"
 top-route-7,prf,final,-3.9,-,-601.6,0,0,4738,39846,"ECO with each round extracted in its own process (flow e021fad): whole run SIGNOFF OPEN, 25 passed, routing 0 violations, drc 0 markers; open slack, clocks (lockup latch slew 68.9 ps), electrical (16 slew pins), ir 1.907% VDD at the bump points; recorded"
+top-route-8,prf,final,+18.4,-,-577.8,0,0,4627,38316,"rebuilt from the grid (flow b6bd749): M7 at 5.4 um over the banks, M8 and M9 every 5 um, lockup latch clock buffers, early hold_young_writes, ECO slew repair at midpoints; sign-off IR 1.259% VDD and 1.334% VSS at the bumps, clock slew 58.9 ps, 0 slew pins; only shift and capture hold stays open"

@@ -4,13 +4,13 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 ![routed top level](doc/images/prf_final.png)
 
-The picture shows the top level routed to GDS (flow of commit e021fad, runs/top_route_4.rst): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank is in doc/images/prf_bank_final.png.
+The picture shows the top level routed to GDS (flow of commit b6bd749, runs/top_route_5.rst): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank is in doc/images/prf_bank_final.png.
 
-**Status: the bank is signed off, the top is open.** `signoff run signoff/prf_bank.toml` ends in SIGNOFF PASS on the bank built with the flow of commit 0030e68, recorded in runs/signoff.csv (runs/bank_signoff_4.rst). `signoff run signoff/prf.toml` ends in SIGNOFF OPEN on the top built with the flow of commit e021fad, recorded in runs/signoff.csv (runs/top_route_4.rst): 25 checks pass, routing, DRC and LVS among them, and slack, clocks, electrical and IR at the bump points fail on the items that stand in `signoff/pending` with their figures. The largest slack miss is hold in shift and capture from the functional inputs, which the limits time against the pin and the functional budgets cannot absorb (runs/capture_inputs.rst).
+**Status: the bank is signed off, the top is open.** `signoff run signoff/prf_bank.toml` ends in SIGNOFF PASS on the bank built with the flow of commit 0030e68, recorded in runs/signoff.csv (runs/bank_signoff_4.rst). `signoff run signoff/prf.toml` ends in SIGNOFF OPEN on the top built with the flow of commit b6bd749, recorded in runs/signoff.csv (runs/top_route_5.rst). Every check passes but slack, which fails only on hold in shift and capture from the functional inputs. The limits time those ports against the pin in the test modes, which the requirements ask only of the scan pins, and the functional budgets cannot absorb it (runs/capture_inputs.rst). That item and the project's flat timing across the hierarchy stand in `signoff/pending` with their figures.
 
 ## Targets and measured results
 
-Bank figures are from `signoff run signoff/prf_bank.toml` on the bank built with the flow of commit 0030e68 (runs/bank_signoff_4.rst). Top figures are from the whole run `signoff run signoff/prf.toml --record` on the top built with the flow of commit e021fad (runs/top_route_4.rst), and the project's checks ran on that top with that bank. Bench figures are from commit e0e7691 and unchanged since.
+Bank figures are from `signoff run signoff/prf_bank.toml` on the bank built with the flow of commit 0030e68 (runs/bank_signoff_4.rst). Top figures are from the whole run `signoff run signoff/prf.toml --record` on the top built with the flow of commit b6bd749 (runs/top_route_5.rst), and the project's checks ran on that top with that bank. Bench figures are from commit e0e7691 and unchanged since.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -18,19 +18,19 @@ Bank figures are from `signoff run signoff/prf_bank.toml` on the bank built with
 | writes per cycle, spread evenly | at least 3.99 | 4.000 | bench `+test=workload` |
 | edge-to-edge read, no contention | at most 5 cycles | 4 | bench `+test=latency` |
 | checkpoint restore, no contention | at most 14 cycles | 13 | bench `+test=latency` |
-| setup, all modes, SS, 5% OCV | slack at least 0 | bank +79.5 ps (sign-off); top -3.9 ps in func and bist (hold_young_writes to wr1_ready) after three ECO rounds, +150.8 ps in shift, +341.9 ps in capture (sign-off); flat -41.1 ps on swapin_valid into u_bank0 | runs/bank_signoff_4.rst; runs/top_route_4.rst |
-| hold at SS and FF | slack at least 0 | bank +4.3 ps at FF (sign-off); top +9.6 ps at FF in func and bist (sign-off, -5.5 ps flat), -381.6 ps at FF and -601.6 ps at SS in shift and capture from the functional inputs against the pin | runs/bank_signoff_4.rst; runs/top_route_4.rst; runs/capture_inputs.rst |
-| port budgets (500/680/440 in, 560/440 out, scan 3.2 of 8 ns) | as stated | in the SDC of every mode; sign-off's `sdc` passes at both levels; scan_out keeps 100 ps of the core cycle in func and bist | runs/bank_signoff_4.rst; runs/top_route_4.rst |
-| SLVT share at each level | at most 25% | bank 0.5%, top 1.8% (final) | `flow/checks/slvt_share.sh` |
-| skew within each shift group | at most 100 ps | 77.7 ps worst (group 4 at SS) (final netlists, extracted) | `flow/checks/shift_skew.sh` |
-| hold buffers at each level | under 8% of cell area | bank 4.32%, top 6.65% (final) | `flow/checks/hold_buffers.sh` |
-| static IR drop, functional workload | bank 0.6%, top 1.8% at 1.0 times power | bank 0.235% (sign-off); top 1.907% on VDD at the bump points (whole run) | runs/bank_signoff_4.rst; runs/top_route_4.rst |
-| static IR drop, shift workload | bank 0.75%, top 2.25% at 1.25 times power | bank 0.057%, top 0.626% at the bump points (final databases and SPEF, M8 and M9 at the flow's resistances) | `flow/checks/shift_ir.sh` |
+| setup, all modes, SS, 5% OCV | slack at least 0 | bank +79.5 ps (sign-off); top +18.4 ps in func and bist, +149.8 ps in shift, +366.8 ps in capture (sign-off); flat -24.7 ps from write_block into u_bank0 | runs/bank_signoff_4.rst; runs/top_route_5.rst |
+| hold at SS and FF | slack at least 0 | bank +4.3 ps at FF (sign-off); top +9.1 ps at FF in func and bist (sign-off, +0.2 ps flat), -362.9 ps at FF and -577.8 ps at SS in shift and capture from the functional inputs against the pin | runs/bank_signoff_4.rst; runs/top_route_5.rst; runs/capture_inputs.rst |
+| port budgets (500/680/440 in, 560/440 out, scan 3.2 of 8 ns) | as stated | in the SDC of every mode; sign-off's `sdc` passes at both levels; scan_out keeps 100 ps of the core cycle in func and bist | runs/bank_signoff_4.rst; runs/top_route_5.rst |
+| SLVT share at each level | at most 25% | bank 0.5%, top 1.4% (final) | `flow/checks/slvt_share.sh` |
+| skew within each shift group | at most 100 ps | 91.7 ps worst (group 4 at SS) (final netlists, extracted) | `flow/checks/shift_skew.sh` |
+| hold buffers at each level | under 8% of cell area | bank 4.32%, top 4.42% (final) | `flow/checks/hold_buffers.sh` |
+| static IR drop, functional workload | bank 0.6%, top 1.8% at 1.0 times power | bank 0.235% (sign-off); top 1.334% on VSS and 1.259% on VDD at the bump points (sign-off) | runs/bank_signoff_4.rst; runs/top_route_5.rst |
+| static IR drop, shift workload | bank 0.75%, top 2.25% at 1.25 times power | bank 0.057%, top 0.502% at the bump points (final databases and SPEF, M8 and M9 at the flow's resistances) | `flow/checks/shift_ir.sh` |
 | scan chains | 16, within 5%, lockup latch at each crossing | 16 chains of 1,377 or 1,378 cells (0.07%), 16 DLLx1 crossings (final netlists) | `flow/checks/chains.sh` |
 | scan shift simulation, 16 chains | passes | passes on the final netlists of both levels (4,142 frames, 44,210 scan_out bits, 110,230 cell checks) | `flow/checks/scan_shift.sh` |
-| BIST on all ten macros | passes on the final netlist | the bank's final netlist passes every bench run, BIST with faults included (gatesim, runs/bank_signoff_4.rst); the top's final netlist passes gatesim | runs/bank_signoff_4.rst; runs/top_route_4.rst |
+| BIST on all ten macros | passes on the final netlist | the bank's final netlist passes every bench run, BIST with faults included (gatesim, runs/bank_signoff_4.rst); the top's final netlist passes gatesim | runs/bank_signoff_4.rst; runs/top_route_5.rst |
 | bank cells | about 24,000 planned | 22,482 at synthesis, 25,521 placed | runs/bank_signoff_4.rst |
-| top cells of its own | about 16,000 planned | 32,753 at synthesis (13,872 in the response buffers), 39,846 placed cells in the final database, 112,247 cells over both levels | runs/top_synthesis.rst; runs/top_route_4.rst |
+| top cells of its own | about 16,000 planned | 32,753 at synthesis (13,872 in the response buffers), 38,316 placed cells in the final database, 112,247 cells over both levels | runs/top_synthesis.rst; runs/top_route_5.rst |
 | bank outline | 3:2 at 54% | 103.95 x 70.74 um (7,353 um2), 62.0% utilization at sign-off | runs/bank_signoff_4.rst |
 | block outline | wide rectangle, channels at most 12 um | 499.72 x 129.60 um (64,764 um2), channels 10.10 um | runs/placement.rst |
 
