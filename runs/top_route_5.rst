@@ -85,7 +85,29 @@ which had nothing left to hold::
     pass slew/func/TT: 58.872 ps (at most 60), u_shift_clock_gen/gate_enable[2]$_SDFF_PN0_/CLK; 0 of 3997 pins over
     pass slew/func/SS: 0 pins over; worst u_datapath/u_write_path/_5085_/B2 0.2977 ns (at most 0.32)
 
-The three rows were removed and the run repeated with ``--record``.
+The three rows were removed and the run repeated with ``--record``, which
+wrote the top's figures into ``runs/signoff.csv``::
+
+    SIGNOFF OPEN prf (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================  =========================================================
+figure                        value
+============================  =========================================================
+setup, func and bist, SS      +18.4 ps
+setup, shift / capture, SS    +149.8 ps / +366.8 ps
+hold, func and bist           +9.1 ps at FF, +23.3 ps at SS
+hold, shift and capture       -577.8 ps at SS, -362.9 ps at FF (functional inputs)
+clock latency / skew          740.0 ps / 140.2 ps
+port skew                     36.6 ps (limit 62.5)
+clock slew                    58.9 ps at TT (limit 60)
+slew                          0 pins over, worst 0.298 ns at SS
+power                         73.40 mW
+IR drop at the bump points    1.259% VDD (8.8 mV), 1.334% VSS (9.3 mV)
+routing, drc, lvs             0 router violations, 0 deck markers, lvs passes
+cells                         38,316 placed, cell area 4,627 um2
+die                           499.716 x 129.6 um, 64,763 um2, utilization 60.1%
+wire length                   626,751 um, 445,721 vias
+============================  =========================================================
 
 Not judged by sign-off and run by the project's own scripts on the same
 databases:
