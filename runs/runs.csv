@@ -34,3 +34,7 @@ top-ir-1,prf,final (sign-off ir),-,-,-,-,-,-,-,"--only ir on the first top datab
 top-ir-bumps,prf,final (sign-off ir),-,-,-,-,-,-,-,"--only ir on the top with the M8 straps, fed at the 20 VDD and 30 VSS bump points: 1.907% VDD (13.3 mV at u_bank0), VSS within 1.8%; bump points now in signoff/prf.toml"
 top-route-7,prf,final,-3.9,-,-601.6,0,0,4738,39846,"ECO with each round extracted in its own process (flow e021fad): whole run SIGNOFF OPEN, 25 passed, routing 0 violations, drc 0 markers; open slack, clocks (lockup latch slew 68.9 ps), electrical (16 slew pins), ir 1.907% VDD at the bump points; recorded"
 top-route-8,prf,final,+18.4,-,-577.8,0,0,4627,38316,"rebuilt from the grid (flow b6bd749): M7 at 5.4 um over the banks, M8 and M9 every 5 um, lockup latch clock buffers, early hold_young_writes, ECO slew repair at midpoints; sign-off IR 1.259% VDD and 1.334% VSS at the bumps, clock slew 58.9 ps, 0 slew pins; only shift and capture hold stays open"
+top-ir-trials-2,prf,final (scratch ir),-,-,-,-,-,-,-,"sign-off's solver in a scratch session on the recorded top: 16 um bump feed 1.67% VDD; M8 and M9 every 5 um 1.75%; M7 at 5.4 um over the banks 1.28% VDD 1.57% VSS; both 1.16% VDD 1.30% VSS; led to the grid of b6bd749"
+top-signoff-7a,prf,final (sign-off),-3.9,-,-601.6,0,0,4738,39846,"first whole run on top-route-7: SIGNOFF FAIL only on the pending rows of routing, drc and record with nothing left under them; rows removed and the run repeated with --record"
+top-route-8-stitch,prf,stitch (stopped),-,-,-,-,-,-,-,"lockup latch clock buffers inserted without a fresh parasitic estimate: EST-0104 inconsistent parasitics state; an estimate_parasitics ahead of them fixed it, checked in a scratch session to the end of the latch step"
+top-signoff-8a,prf,final (sign-off),+18.4,-,-577.8,0,0,4627,38316,"first whole run on top-route-8: ir, clocks and electrical pass, so SIGNOFF FAIL on their pending rows; rows removed and the run repeated with --record: SIGNOFF OPEN, 28 passed"

@@ -15,6 +15,16 @@ slew limit was added to the top's settings while detailed routing ran, and
 only ``eco.tcl`` reads it, so the stamps of the stages before the ECO were
 renewed too.
 
+The first attempt stopped in scan stitching, at the new lockup latch
+buffers::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+The stitching step had changed the netlist since its last parasitic
+estimate. An ``estimate_parasitics -placement`` ahead of the buffers fixed
+it (checked in a scratch session up to the end of that step), and the
+build went on from the tree's database.
+
 .. image:: ../doc/images/prf_final.png
 
 Changes

@@ -29,6 +29,18 @@ set slew_margin 20
 set eco_hold_margin 8
 # buffer for the loads over the slew limit
 set eco_slew_buffer BUFx4_ASAP7_75t_R
+# mean location of some pins, in database units
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 # port nets that the tree left unbuffered, from the level's settings
 if {![info exists eco_port_clock_nets]} {
   set eco_port_clock_nets {}
@@ -94,15 +106,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         continue
       }
       # one buffer at the loads' centre, so that the port drives a single pin
-      set x 0
-      set y 0
-      foreach iterm $loads {
-        lassign [$iterm getAvgXY] found load_x load_y
-        incr x $load_x
-        incr y $load_y
-      }
-      set x [expr {$x / [llength $loads]}]
-      set y [expr {$y / [llength $loads]}]
+      lassign [centre $loads] x y
       insert_buffer -buffer_cell $eco_port_clock_buffer -net $port \
         -load_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
         -location [list [microns $x] [microns $y]] -buffer_name ${port}_buffer -net_name ${port}_buffered
@@ -123,15 +127,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   dict for {name loads} $slew_nets {
     set net [$block findNet $name]
     set loads [lsort -unique $loads]
-    set x 0
-    set y 0
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    set x [expr {$x / [llength $loads]}]
-    set y [expr {$y / [llength $loads]}]
+    lassign [centre $loads] x y
     set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     if {$driver ne ""} {
       lassign [$driver getAvgXY] found driver_x driver_y
