@@ -283,4 +283,6 @@ After ``test_rst_n`` rises, the generator starts in the last state of a frame, s
 
 A frame runs in shift only if ``scan_en`` was high at the starts of the two frames before it, and in capture only if it was low at both. Otherwise it is blank, so one capture frame needs ``scan_en`` low at two successive frame starts.
 
+While ``test_mode`` is high, every functional input (``rd*_req_valid``, ``rd*_req_addr``, ``rd*_rsp_ready``, ``wr*_valid``, ``wr*_addr``, ``wr*_data``, ``cmd_valid``, ``cmd_data`` and ``rsp_ready``) reads as 0 behind its pin, in shift and capture alike. No request, write, command or response handshake completes while ``test_mode`` is high, whatever the pins carry, so capture depends on the chains alone. The functional outputs keep following the registers behind them, which hold chain data after a shift frame. The block's neighbours shift on their own test clocks, and the top's capture clock reaches its registers about 0.5 ns after the ``test_clk`` pin, so a pin-timed input could not be held against it.
+
 Every chain enters the top's shift group first and leaves through bank c/4, so ``scan_in[c]`` is sampled by the top's pulse, 6.4 ns after the rising edge of ``scan_frame``, and ``scan_out[c]`` changes after the pulse of bank c/4, 1.6 x (c/4) ns after that edge. ``scan_in`` and ``scan_en`` may change only within 3.2 ns after the rising edge of ``scan_frame``. The chain description at hand-off gives the length, the order, the lockup latches and the inversion of each of the 16 chains.

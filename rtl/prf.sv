@@ -248,81 +248,96 @@ module prf
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
+  // functional inputs
+  // The scan modes hold every functional input at 0 behind its pin. The
+  // issue cluster drives these pins from its own shift clocks, and the top's
+  // capture clock reaches its registers about 0.5 ns after the test clock
+  // pin, so no pin-timed input could be held against it.
+  logic inputs_open;
+  logic command_valid;
+  logic [31:0] command_data;
+  logic response_ready;
+
+  assign inputs_open = ~test_mode;
+  assign command_valid = cmd_valid & inputs_open;
+  assign command_data = cmd_data & {32{inputs_open}};
+  assign response_ready = rsp_ready & inputs_open;
+
   // issue ports
-  assign rd_req_valid[0] = rd0_req_valid;
-  assign rd_req_addr[0] = rd0_req_addr;
-  assign rd_rsp_ready[0] = rd0_rsp_ready;
+  assign rd_req_valid[0] = rd0_req_valid & inputs_open;
+  assign rd_req_addr[0] = rd0_req_addr & {ADDR_BITS{inputs_open}};
+  assign rd_rsp_ready[0] = rd0_rsp_ready & inputs_open;
   assign rd0_req_ready = rd_req_ready[0];
   assign rd0_rsp_valid = rd_rsp_valid[0];
   assign rd0_rsp_data = rd_rsp_data[0];
 
-  assign rd_req_valid[1] = rd1_req_valid;
-  assign rd_req_addr[1] = rd1_req_addr;
-  assign rd_rsp_ready[1] = rd1_rsp_ready;
+  assign rd_req_valid[1] = rd1_req_valid & inputs_open;
+  assign rd_req_addr[1] = rd1_req_addr & {ADDR_BITS{inputs_open}};
+  assign rd_rsp_ready[1] = rd1_rsp_ready & inputs_open;
   assign rd1_req_ready = rd_req_ready[1];
   assign rd1_rsp_valid = rd_rsp_valid[1];
   assign rd1_rsp_data = rd_rsp_data[1];
 
-  assign rd_req_valid[2] = rd2_req_valid;
-  assign rd_req_addr[2] = rd2_req_addr;
-  assign rd_rsp_ready[2] = rd2_rsp_ready;
+  assign rd_req_valid[2] = rd2_req_valid & inputs_open;
+  assign rd_req_addr[2] = rd2_req_addr & {ADDR_BITS{inputs_open}};
+  assign rd_rsp_ready[2] = rd2_rsp_ready & inputs_open;
   assign rd2_req_ready = rd_req_ready[2];
   assign rd2_rsp_valid = rd_rsp_valid[2];
   assign rd2_rsp_data = rd_rsp_data[2];
 
-  assign rd_req_valid[3] = rd3_req_valid;
-  assign rd_req_addr[3] = rd3_req_addr;
-  assign rd_rsp_ready[3] = rd3_rsp_ready;
+  assign rd_req_valid[3] = rd3_req_valid & inputs_open;
+  assign rd_req_addr[3] = rd3_req_addr & {ADDR_BITS{inputs_open}};
+  assign rd_rsp_ready[3] = rd3_rsp_ready & inputs_open;
   assign rd3_req_ready = rd_req_ready[3];
   assign rd3_rsp_valid = rd_rsp_valid[3];
   assign rd3_rsp_data = rd_rsp_data[3];
 
-  assign rd_req_valid[4] = rd4_req_valid;
-  assign rd_req_addr[4] = rd4_req_addr;
-  assign rd_rsp_ready[4] = rd4_rsp_ready;
+  assign rd_req_valid[4] = rd4_req_valid & inputs_open;
+  assign rd_req_addr[4] = rd4_req_addr & {ADDR_BITS{inputs_open}};
+  assign rd_rsp_ready[4] = rd4_rsp_ready & inputs_open;
   assign rd4_req_ready = rd_req_ready[4];
   assign rd4_rsp_valid = rd_rsp_valid[4];
   assign rd4_rsp_data = rd_rsp_data[4];
 
-  assign rd_req_valid[5] = rd5_req_valid;
-  assign rd_req_addr[5] = rd5_req_addr;
-  assign rd_rsp_ready[5] = rd5_rsp_ready;
+  assign rd_req_valid[5] = rd5_req_valid & inputs_open;
+  assign rd_req_addr[5] = rd5_req_addr & {ADDR_BITS{inputs_open}};
+  assign rd_rsp_ready[5] = rd5_rsp_ready & inputs_open;
   assign rd5_req_ready = rd_req_ready[5];
   assign rd5_rsp_valid = rd_rsp_valid[5];
   assign rd5_rsp_data = rd_rsp_data[5];
 
-  assign rd_req_valid[6] = rd6_req_valid;
-  assign rd_req_addr[6] = rd6_req_addr;
-  assign rd_rsp_ready[6] = rd6_rsp_ready;
+  assign rd_req_valid[6] = rd6_req_valid & inputs_open;
+  assign rd_req_addr[6] = rd6_req_addr & {ADDR_BITS{inputs_open}};
+  assign rd_rsp_ready[6] = rd6_rsp_ready & inputs_open;
   assign rd6_req_ready = rd_req_ready[6];
   assign rd6_rsp_valid = rd_rsp_valid[6];
   assign rd6_rsp_data = rd_rsp_data[6];
 
-  assign rd_req_valid[7] = rd7_req_valid;
-  assign rd_req_addr[7] = rd7_req_addr;
-  assign rd_rsp_ready[7] = rd7_rsp_ready;
+  assign rd_req_valid[7] = rd7_req_valid & inputs_open;
+  assign rd_req_addr[7] = rd7_req_addr & {ADDR_BITS{inputs_open}};
+  assign rd_rsp_ready[7] = rd7_rsp_ready & inputs_open;
   assign rd7_req_ready = rd_req_ready[7];
   assign rd7_rsp_valid = rd_rsp_valid[7];
   assign rd7_rsp_data = rd_rsp_data[7];
 
-  assign wr_valid[0] = wr0_valid;
-  assign wr_addr[0] = wr0_addr;
-  assign wr_data[0] = wr0_data;
+  assign wr_valid[0] = wr0_valid & inputs_open;
+  assign wr_addr[0] = wr0_addr & {ADDR_BITS{inputs_open}};
+  assign wr_data[0] = wr0_data & {DATA_BITS{inputs_open}};
   assign wr0_ready = wr_ready[0];
 
-  assign wr_valid[1] = wr1_valid;
-  assign wr_addr[1] = wr1_addr;
-  assign wr_data[1] = wr1_data;
+  assign wr_valid[1] = wr1_valid & inputs_open;
+  assign wr_addr[1] = wr1_addr & {ADDR_BITS{inputs_open}};
+  assign wr_data[1] = wr1_data & {DATA_BITS{inputs_open}};
   assign wr1_ready = wr_ready[1];
 
-  assign wr_valid[2] = wr2_valid;
-  assign wr_addr[2] = wr2_addr;
-  assign wr_data[2] = wr2_data;
+  assign wr_valid[2] = wr2_valid & inputs_open;
+  assign wr_addr[2] = wr2_addr & {ADDR_BITS{inputs_open}};
+  assign wr_data[2] = wr2_data & {DATA_BITS{inputs_open}};
   assign wr2_ready = wr_ready[2];
 
-  assign wr_valid[3] = wr3_valid;
-  assign wr_addr[3] = wr3_addr;
-  assign wr_data[3] = wr3_data;
+  assign wr_valid[3] = wr3_valid & inputs_open;
+  assign wr_addr[3] = wr3_addr & {ADDR_BITS{inputs_open}};
+  assign wr_data[3] = wr3_data & {DATA_BITS{inputs_open}};
   assign wr3_ready = wr_ready[3];
 
   prf_datapath u_datapath (
@@ -367,12 +382,12 @@ module prf
     .clk(clk_top),
     .rst_n(top_rst_n),
     .ready_enable(ready_enable),
-    .cmd_valid(cmd_valid),
-    .cmd_data(cmd_data),
+    .cmd_valid(command_valid),
+    .cmd_data(command_data),
     .cmd_ready(cmd_ready),
     .rsp_valid(rsp_valid),
     .rsp_data(rsp_data),
-    .rsp_ready(rsp_ready),
+    .rsp_ready(response_ready),
     .barrier_mark(barrier_mark),
     .hold_young_reads(hold_young_reads),
     .hold_young_writes(hold_young_writes),
