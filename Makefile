@@ -100,7 +100,7 @@ $(BANK)/views/prf_bank.lef: $(BANK)/$(BANK_VIEW_STAGE).odb FORCE
 $(BANK)/views/prf_bank_%.lib: $(BANK)/$(BANK_VIEW_STAGE).odb FORCE
 	@LEVEL=prf_bank BUILD_DIR=$(BANK) SDC=$(SDC_prf_bank) CORNER=$* VIEW_STAGE=$(BANK_VIEW_STAGE) \
 	  $(STAGE) $(BANK)/stamps/model_$*.sha256 --log $(BANK)/logs/model_$*.log \
-	  --inputs $< $(BANK_VIEW_SPEF) $(SDC_prf_bank) flow/scripts/timing_model.tcl flow/scripts/open.tcl flow/prf_bank/settings.tcl \
+	  --inputs $< $(BANK_VIEW_SPEF) $(SDC_prf_bank) flow/scripts/timing_model.tcl flow/scripts/view_slews.py flow/scripts/open.tcl flow/prf_bank/settings.tcl \
 	  --env CORNER VIEW_STAGE --outputs $@ $(BANK)/views/prf_bank_$*_latency.txt \
 	  -- $(OPENROAD) flow/scripts/timing_model.tcl
 

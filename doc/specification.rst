@@ -440,7 +440,7 @@ pins                                                      direction  outside  in
 ``cmd_*``, ``rsp_*``                                      in, out    440 ps   770 ps
 ========================================================  =========  =======  ================
 
-In shift and capture every pin is held to 3.2 ns of the 8 ns frame against the pin, as the section Scan pin timing gives.
+In shift and capture every pin is held to 3.2 ns of the 8 ns frame against the pin, as the section Scan pin timing gives. While ``test_mode`` is high the functional inputs read as 0 behind their pins (Interface, section Scan), so in those modes they reach no register and only the functional outputs are timed.
 
 Bank ports
 ~~~~~~~~~~
@@ -458,3 +458,8 @@ every other pin                               shift, capture  4.0 ns  3.84 ns
 ============================================  ==============  ======  ===============
 
 The ``scan_in`` figure follows from bank 0's window. The lockup latch opens at 7.2 ns, and the top needs about 0.3 ns for the latch and the wire to the pin, which leaves the bank 8.0 - 7.5 - 0.16 = 0.34 ns to its first flop. On ``scan_out`` the block has 4.8 ns from the bank's pulse to the west-edge pin, of which the bank takes about 1 ns and the top the rest for up to 470 um of buffered wire. The project's flat timing script checks that the two levels' paths together meet the period, because the bank's budgets are not judged against the top's.
+
+Bank timing views
+~~~~~~~~~~~~~~~~~
+
+The top reads the bank through Liberty views written from the routed bank, one corner a session. ``write_timing_model`` gives each input a scalar setup and hold time, taken at the slew of the SDC's driver (about 25 ps at SS). The top's nets reach the bank pins at up to 320 ps, and at that slew the first cell behind a pin is up to about 60 ps slower, so a scalar setup time is optimistic by that much. The view script therefore writes the model again with 10, 40, 80, 160 and 320 ps assigned to the first cells behind every data input, for late paths only, and gives each setup time a table over the slew at the pin. Hold times stay scalar at the fast driver, which is the pessimistic side for hold. Every input except ``clk`` carries a transition limit of 320 ps, the end of the table, and every output a capacitance limit of 40 fF, at which the bank's port buffers give about 120 ps at SS, so a long net at the top starts with a buffer beside the pin.
