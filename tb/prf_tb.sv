@@ -1097,7 +1097,7 @@ module prf_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE checked_reads %0d", checked_reads);
     $display("FIGURE unchecked_reads %0d", unchecked_reads);
-    if (test_name != "scan" && checked_reads < 64)
+    if (checked_reads < 64)
       fail($sformatf("only %0d reads were checked against the model", checked_reads));
     if (errors == 0)
       $display("BENCH PASS");
@@ -2021,15 +2021,133 @@ module prf_tb;
       end
   endfunction
 
+  // functional inputs in test mode
+  bit test_traffic;
+  bit test_traffic_live;
+  bit test_checking;
+  logic [7:0] test_held;
+  logic [63:0] test_held_data [8];
+  bit test_command_held;
+  logic [31:0] test_command_data;
+  logic [8:0] test_reported;
+  int unsigned test_samples;
+
+  function automatic void drive_test_inputs();
+    bit all_high = below(4) != 0;
+    rd_req_valid = all_high ? '1 : random64()[7:0];
+    rd_rsp_ready = all_high ? '1 : random64()[7:0];
+    wr_valid = all_high ? '1 : random64()[3:0];
+    cmd_valid = all_high || random64()[0];
+    rsp_ready = all_high || random64()[0];
+    for (int p = 0; p < 8; p++)
+      rd_req_addr[p] = random64()[6:0];
+    for (int p = 0; p < 4; p++)
+      {wr_addr[p], wr_data[p]} = {random64()[6:0], random64()};
+
+    // a BIST start answers only after 649 cycles, when test mode is over, so a
+    // command that slips through must be one that answers at once
+    cmd_data = random64()[31:0];
+    if (cmd_data[31:28] == OP_BIST_START)
+      cmd_data[31:28] = OP_NOP;
+  endfunction
+
+  function automatic void quiet_inputs(bit ready);
+    rd_req_valid = '0;
+    wr_valid = '0;
+    cmd_valid = 0;
+    rd_rsp_ready = {8{ready}};
+    rsp_ready = ready;
+  endfunction
+
+  function automatic void check_test_outputs();
+    if (!test_mode || !test_checking)
+      return;
+    test_samples++;
+    for (int p = 0; p < 8; p++)
+      if (!test_reported[p] &&
+          (rd_rsp_valid[p] !== test_held[p] || (test_held[p] && rd_rsp_data[p] !== test_held_data[p]))) begin
+        test_reported[p] = 1;
+        if (test_held[p])
+          fail($sformatf("rd%0d response held into test mode changed: valid %b data %016h, was %016h", p,
+                         rd_rsp_valid[p], rd_rsp_data[p], test_held_data[p]));
+        else
+          fail($sformatf("rd%0d_rsp_valid high while test_mode is high, data %016h", p, rd_rsp_data[p]));
+      end
+    if (!test_reported[8] &&
+        (rsp_valid !== test_command_held || (test_command_held && rsp_data !== test_command_data))) begin
+      test_reported[8] = 1;
+      if (test_command_held)
+        fail($sformatf("command response held into test mode changed: valid %b data %08h, was %08h", rsp_valid,
+                       rsp_data, test_command_data));
+      else
+        fail($sformatf("rsp_valid high while test_mode is high, data %08h", rsp_data));
+    end
+  endfunction
+
+  // outputs are checked in every cycle of either clock
+  task automatic test_mode_traffic();
+    test_traffic_live = 1;
+    fork
+      while (test_traffic) begin
+        @(posedge test_clk);
+        #(test_period_ns * 0.25);
+        if (test_traffic)
+          drive_test_inputs();
+        #(test_period_ns * 0.55);
+        check_test_outputs();
+      end
+      while (test_traffic) begin
+        @(posedge clk);
+        #(period_ns * 0.9);
+        check_test_outputs();
+      end
+    join
+    test_traffic_live = 0;
+  endtask
+
+  task automatic start_test_traffic();
+    test_reported = '0;
+    test_checking = 1;
+    test_traffic = 1;
+    fork
+      test_mode_traffic();
+    join_none
+  endtask
+
+  task automatic stop_test_traffic(bit ready);
+    test_traffic = 0;
+    wait (!test_traffic_live);
+    quiet_inputs(ready);
+  endtask
+
   task automatic test_scan();
     bit samples [$];
+    int unsigned compared;
+    int waited = 0;
+
+    // start_run's reset leaves every port ready and nothing outstanding, so no
+    // response may appear until a shift frame loads the registers
     engine_on = 0;
+    if (readies() != '1)
+      fail($sformatf("ports not ready before test mode: cmd %b wr %b rd %b", cmd_ready_s, wr_ready_s, rd_req_ready_s));
+    test_held = '0;
+    test_command_held = 0;
+    test_samples = 0;
     test_mode = 1;
-    scan_en = 1;
+    start_test_traffic();
     pulse_test_reset(8);
 
-    // frames keep their phase through scan_en changes and rst_n
+    // capture frames alone, at least eleven, so that a command or read that
+    // got past the pins would answer within them
     samples.delete();
+    frame_samples(60, samples);
+
+    // outputs unchecked from here, because the first shift frame can load a
+    // response valid from scan_in
+    test_checking = 0;
+
+    // frames keep their phase through scan_en changes and rst_n
+    scan_en = 1;
     frame_samples(40, samples);
     scan_en = 0;
     frame_samples(23, samples);
@@ -2053,8 +2171,58 @@ module prf_tb;
     samples.delete();
     frame_samples(60, samples);
     check_frames("after a second test_rst_n", samples, 10);
+
+    // leave test mode between clk edges and reset the core, and forget every
+    // register, because shift frames load them all from the chains
+    stop_test_traffic(1);
+    @(negedge clk);
     test_mode = 0;
     scan_en = 0;
+    tick();
+    model.power_up();
+    engine_on = 1;
+    reset_core();
+    ticks(6);
+
+    // capture frames alone: responses held on every port stay put with every
+    // ready pin high, and no write lands
+    write_all();
+    compared = checked_reads;
+    for (int p = 0; p < 8; p++) begin
+      rd_ready_percent[p] = 0;
+      read_queue[p].push_back(make_address(below(2), below(16), p % 4));
+    end
+    rsp_ready_percent = 0;
+    command_queue.push_back(command_for(OP_STATUS, 0, 0, 1));
+    while (rd_rsp_valid_s != '1 || !rsp_valid_s) begin
+      tick();
+      waited++;
+      if (waited == 100) begin
+        fail("responses not held on every port before test mode");
+        finish_run();
+      end
+    end
+    engine_on = 0;
+    test_held = rd_rsp_valid_s;
+    for (int p = 0; p < 8; p++)
+      test_held_data[p] = rd_rsp_data_s[p];
+    test_command_held = 1;
+    test_command_data = rsp_data_s;
+    test_mode = 1;
+    start_test_traffic();
+    repeat (100)
+      @(posedge test_clk);
+    stop_test_traffic(0);
+    @(negedge clk);
+    test_mode = 0;
+    tick();
+    engine_on = 1;
+    stop_traffic("responses held through test mode");
+    read_all();
+
+    $display("FIGURE test_mode_samples %0d", test_samples);
+    if (checked_reads - compared != 8 + 128)
+      fail($sformatf("%0d reads compared after test mode, expected %0d", checked_reads - compared, 8 + 128));
   endtask
 
   initial begin
