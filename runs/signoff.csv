@@ -68,7 +68,8 @@ prf_bank,bench_reads_per_cycle,8
 prf_bank,bench_restore_contended_cycles,139
 prf_bank,bench_restore_cycles,13
 prf_bank,bench_restore_foreground_contended_cycles,15
-prf_bank,bench_scan_frame_cycles,165
+prf_bank,bench_scan_frame_cycles,228
+prf_bank,bench_test_mode_samples,382
 prf_bank,bench_unchecked_reads,1638
 prf_bank,bench_writes_per_cycle,4
 prf_bank,cell_area_um2,3610.96
