@@ -213,9 +213,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
       error "eco: detailed routing stopped: $message"
     }
-    set pin_name [string map {\\ {}} $pin_name]
+    # the router prints the database's own name, brackets escaped
     set split [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: detailed routing stopped at $pin_name, an instance the database does not hold"
+    }
     set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
     puts "eco: $pin_name has no access point, net [$net getName] routed again"
     global_route -start_incremental
