@@ -74,7 +74,7 @@ The top's SPEF is read once and the bank's SPEF once for each bank instance, wit
 
 Every pair of mode (``func``, ``bist``, ``shift``, ``capture``) and corner (SS, FF) is timed in a session of its own, four sessions at a time with one thread each. The script prints the worst setup and hold slack of each session in ps, the number of registers whose clock pin sees no rising clock edge and the number of pins over their slew limit, and writes the five worst paths of each path group to ``MODE_CORNER.max.rpt`` and ``MODE_CORNER.min.rpt`` and the pins over the slew limit to ``MODE_CORNER.slew.rpt``. The bank's timing view gives its input pins no transition limit, so a slow top net into a bank pin is seen only here, at the bank's first cell.
 
-Note that such registers would occur in ``shift``. The SDC holds the scan enable at 1 there, and the kit's ``ICGx1`` has its rising delay from ``CLK`` to ``GCLK`` only in an arc without a condition, beside two falling arcs with conditions. With the condition ``ENA + !ENA * SE`` true, OpenSTA disables the unconditioned arc, so no rising edge passes a clock gate. In ``shift`` the script therefore lifts the case analysis on ``scan_en`` and on the generator's scan enable register after reading the SDC, holds the ``SE`` pin of every scan flop at 1 instead (22,046 on the flat block), and leaves the gates' ``SE`` free. The scan enable register is constant in ``shift``, so paths from it are false there, as the SDC's case had them. Note that the kit's ``SDFHx1`` keeps an unconditioned hold and setup check from ``CLK`` to ``D`` beside those conditioned on ``!SE``, so the functional inputs' paths into the top's input registers are timed in ``shift`` as in ``capture``.
+Note that such registers would occur in ``shift``. The SDC holds the scan enable at 1 there, and the kit's ``ICGx1`` has its rising delay from ``CLK`` to ``GCLK`` only in an arc without a condition, beside two falling arcs with conditions. With the condition ``ENA + !ENA * SE`` true, OpenSTA disables the unconditioned arc, so no rising edge passes a clock gate. In ``shift`` the script therefore lifts the case analysis on ``scan_en`` and on the generator's scan enable register after reading the SDC, holds the ``SE`` pin of every scan flop at 1 instead (22,046 on the flat block), and leaves the gates' ``SE`` free. The scan enable register is constant in ``shift``, so paths from it are false there, as the SDC's case had them. Note that the kit's ``SDFHx1`` keeps an unconditioned hold and setup check from ``CLK`` to ``D`` beside those conditioned on ``!SE``, so paths into ``D`` are timed in ``shift`` as in ``capture``. The functional inputs have none there, because ``test_mode`` holds them at 0 behind their pins.
 
 ``tests/cases/gate_clock_tied.sh NETLIST OUT [GATE]`` ties the clock pin of a netlist's GATE-th clock gate low. On the bank's final netlist of ``runs/bank_signoff_3.rst`` and the top's routed one of ``runs/top_route_1.rst``, shift at SS reported 256 of 22,077 registers without a rising edge (64 behind the first entry gate in each bank instance) and failed; the netlists as built reported none.
 

@@ -89,6 +89,8 @@ pin              timing at the pins, from the rising edge of ``scan_frame``
 ``scan_out[c]``  strobed 1.6 x (c/4) ns after the edge of the following frame, valid 3.2 ns before it
 ===============  ====================================================================================
 
+While ``test_mode`` is high the block reads every functional input as 0, so the cluster's pins may toggle with its own shift clocks, and test patterns for the block need no values on them. The wiring between the cluster's output registers and the block's input gates is therefore not tested by the block's chains. The functional outputs follow the block's registers in every mode.
+
 In functional operation ``test_mode`` and ``scan_en`` are held low, and ``scan_out`` and ``scan_frame`` carry no meaning.
 
 Memory BIST has no pins. It is started by a command and answers on the response channel, as the Interface document describes.

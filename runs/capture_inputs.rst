@@ -71,5 +71,45 @@ half of those endpoints. No placement of delay cells closes both.
 The requirements give the scan pins 3.2 ns of the 8 ns shift period and set
 the functional pins' budgets on the core clock. The limits' entry for every
 port in ``shift`` and ``capture`` against the pin goes further than that for
-the functional inputs, so the top's slack check keeps this hold miss as a
-pending row with that reason. The SDC still times it as the limits state.
+the functional inputs, so the top's slack check kept this hold miss as a
+pending row with that reason (``runs/top_route_5.rst``: -577.8 ps at SS and
+-362.9 ps at FF on 3,177 endpoints in the routed top of flow b6bd749).
+
+Fix
+---
+
+Commit 13bde17 holds every functional input at 0 behind its pin while
+``test_mode`` is high: each is ANDed with ``~test_mode`` in ``prf.sv``
+before it reaches the datapath or the command unit (Interface, section Scan).
+In the scan modes the case analysis on ``test_mode`` then makes every one of
+those gates constant, so no path runs from a functional input to a register,
+and the pins are still held to the limits' 3.2 ns in the SDC. On the top's
+synthesized netlist of that commit, one corner (FF) a session::
+
+    LEVEL=prf BUILD_DIR=build/prf SDC=constraints/prf.sdc SIGNOFF_MODE=MODE CORNER=FF \
+      openroad -threads 2 -exit synth_inputs.tcl
+
+    # reads 1_synth.v, links prf, reads the SDC, then for each of the 394
+    # functional inputs: find_timing_paths -from $port -path_delay min_max
+
+==========  =================================================
+mode        paths from the 394 functional inputs
+==========  =================================================
+capture     0
+shift       0
+func        758 (one setup and one hold path from each input
+            that reaches a register; the 15 unused command
+            bits reach none)
+==========  =================================================
+
+The gates cost the functional inputs one AND2 each. On the previous routed top
+the inputs' setup slack at SS was +18.6 ps at worst (``wr1_addr[3]`` into
+``g_port[1].waiting``), +77.6 ps at the tenth percentile and +249.2 ps at the
+median of 379 inputs (``inputs.tcl`` on ``final.odb`` with ``final.spef``,
+func at SS).
+
+The bench checks the rule in its scan run (``tb/plan.rst``): random traffic
+with every valid and ready high in test mode brings no response in capture
+frames after a reset, and responses held into a capture-only stretch stay
+put while no write lands. Copies of ``prf.sv`` without the gate on
+``wr_valid[0]``, ``cmd_valid`` or ``rd_req_valid[3]`` fail that run.
