@@ -38,3 +38,7 @@ top-ir-trials-2,prf,final (scratch ir),-,-,-,-,-,-,-,"sign-off's solver in a scr
 top-signoff-7a,prf,final (sign-off),-3.9,-,-601.6,0,0,4738,39846,"first whole run on top-route-7: SIGNOFF FAIL only on the pending rows of routing, drc and record with nothing left under them; rows removed and the run repeated with --record"
 top-route-8-stitch,prf,stitch (stopped),-,-,-,-,-,-,-,"lockup latch clock buffers inserted without a fresh parasitic estimate: EST-0104 inconsistent parasitics state; an estimate_parasitics ahead of them fixed it, checked in a scratch session to the end of the latch step"
 top-signoff-8a,prf,final (sign-off),+18.4,-,-577.8,0,0,4627,38316,"first whole run on top-route-8: ir, clocks and electrical pass, so SIGNOFF FAIL on their pending rows; rows removed and the run repeated with --record: SIGNOFF OPEN, 28 passed"
+bank-views-7,prf_bank,final (views),-,-,-,-,-,-,-,"views written again from the routed bank (flow be9d016): setup times over 10 to 320 ps of input slew, 320 ps input and 40 fF output limits; wr_data[50] at SS -57.3 ps at 10 ps to +0.1 ps at 320 ps"
+bank-signoff-7,prf_bank,final,79.5,0.0,4.3,0,0,3611,25521,"sign-off repeated with the bench of 378be34 (test-mode input checks): SIGNOFF PASS, 27 passed, recorded"
+top-route-9a,prf,eco (stopped),-79.2,-,-42.7,0,0,-,-,"top rebuilt from synthesis (RTL 13bde17, views be9d016): global route -34.7/-37.0 ps after repair, detailed route -79.2 ps SS (write_block into u_bank0/wr_data[62] at 125 ps slew), ECO round 1 +8.2 ps SS/-27.8 ps FF; round 2 stopped on DRT-1231 whose handler stripped the escapes from the instance name"
+top-route-9b,prf,eco (stopped),-79.2,-,-42.7,0,212,-,-,"ECO again with the escaped-name fix (30e62df): round 1 repeated (+8.2 ps SS, -27.8 ps FF hold); in round 2 the DRT-1231 net was routed again but the retry ended at 212 markers in the band north of the banks (x 150 to 350 um), so the stage stopped; no routed top with RTL 13bde17 yet"

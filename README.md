@@ -6,11 +6,11 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 The picture shows the top level routed to GDS (flow of commit b6bd749, runs/top_route_5.rst): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank is in doc/images/prf_bank_final.png.
 
-**Status: the bank is signed off, the top is open.** `signoff run signoff/prf_bank.toml` ends in SIGNOFF PASS on the bank built with the flow of commit 0030e68, recorded in runs/signoff.csv (runs/bank_signoff_4.rst). `signoff run signoff/prf.toml` ends in SIGNOFF OPEN on the top built with the flow of commit b6bd749, recorded in runs/signoff.csv (runs/top_route_5.rst). Every check passes but slack, which fails only on hold in shift and capture from the functional inputs. The limits time those ports against the pin in the test modes, which the requirements ask only of the scan pins, and the functional budgets cannot absorb it (runs/capture_inputs.rst). That item and the project's flat timing across the hierarchy stand in `signoff/pending` with their figures.
+**Status: the bank is signed off, the top is open.** `signoff run signoff/prf_bank.toml` ends in SIGNOFF PASS on the bank built with the flow of commit 0030e68, last repeated with the bench of commit 378be34 and recorded in runs/signoff.csv (runs/bank_signoff_4.rst, runs/top_route_6.rst). The top's recorded sign-off is SIGNOFF OPEN on the top built with the flow of commit b6bd749 (runs/top_route_5.rst): every check passed but slack, which failed only on hold in shift and capture from the functional inputs, timed against the pin. Since then the RTL holds every functional input at 0 while `test_mode` is high (commit 13bde17, runs/capture_inputs.rst), and the bank's timing views carry setup times over the input slew (commit be9d016). The top rebuilt with both (runs/top_route_6.rst) routed with no overflow and 0 markers, but its ECO stopped in the second round with 212 routing markers, so `make route-top` does not yet reach GDS on this flow. The top has not been signed off with the new RTL, the top figures below are those of the previous RTL, and `signoff/pending` keeps their rows.
 
 ## Targets and measured results
 
-Bank figures are from `signoff run signoff/prf_bank.toml` on the bank built with the flow of commit 0030e68 (runs/bank_signoff_4.rst). Top figures are from the whole run `signoff run signoff/prf.toml --record` on the top built with the flow of commit b6bd749 (runs/top_route_5.rst), and the project's checks ran on that top with that bank. Bench figures are from commit e0e7691 and unchanged since.
+Bank figures are from `signoff run signoff/prf_bank.toml` on the bank built with the flow of commit 0030e68 (runs/bank_signoff_4.rst). Top figures are from the whole run `signoff run signoff/prf.toml --record` on the top built with the flow and RTL of commit b6bd749 (runs/top_route_5.rst), before the functional inputs were held in test mode, and the project's checks ran on that top with that bank. Bench figures are from the bench of commit 378be34, whose throughput and latency figures equal those of commit e0e7691.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ Bank figures are from `signoff run signoff/prf_bank.toml` on the bank built with
 | bank outline | 3:2 at 54% | 103.95 x 70.74 um (7,353 um2), 62.0% utilization at sign-off | runs/bank_signoff_4.rst |
 | block outline | wide rectangle, channels at most 12 um | 499.72 x 129.60 um (64,764 um2), channels 10.10 um | runs/placement.rst |
 
-RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is that of commit cb16f9d, which no run of the back end has called to change. After freeze an RTL change needs a reason from a report, a review finding or a failing test, written in its commit.
+RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is that of commit cb16f9d, which no run of the back end has called to change. After freeze an RTL change needs a reason from a report, a review finding or a failing test, written in its commit. One change has been made since: commit 13bde17 holds the functional inputs at 0 in test mode, for the top's shift and capture hold miss of runs/top_route_5.rst.
 
 ## Using the repository
 
