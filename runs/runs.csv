@@ -42,3 +42,4 @@ bank-views-7,prf_bank,final (views),-,-,-,-,-,-,-,"views written again from the 
 bank-signoff-7,prf_bank,final,79.5,0.0,4.3,0,0,3611,25521,"sign-off repeated with the bench of 378be34 (test-mode input checks): SIGNOFF PASS, 27 passed, recorded"
 top-route-9a,prf,eco (stopped),-79.2,-,-42.7,0,0,-,-,"top rebuilt from synthesis (RTL 13bde17, views be9d016): global route -34.7/-37.0 ps after repair, detailed route -79.2 ps SS (write_block into u_bank0/wr_data[62] at 125 ps slew), ECO round 1 +8.2 ps SS/-27.8 ps FF; round 2 stopped on DRT-1231 whose handler stripped the escapes from the instance name"
 top-route-9b,prf,eco (stopped),-79.2,-,-42.7,0,212,-,-,"ECO again with the escaped-name fix (30e62df): round 1 repeated (+8.2 ps SS, -27.8 ps FF hold); in round 2 the DRT-1231 net was routed again but the retry ended at 212 markers in the band north of the banks (x 150 to 350 um), so the stage stopped; no routed top with RTL 13bde17 yet"
+top-eco-trial-2,prf,eco round 2 (scratch),+8.8,-,-0.9,0,0,-,-,"scratch session from the saved round-1 ECO database with a handler that would destroy every wire of the round on DRT-1231: the second round's repair (320 cells, 625 nets) routed to 0 markers in four iterations without DRT-1231; 2 slew misses left; not the flow"

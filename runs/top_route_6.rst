@@ -126,9 +126,16 @@ Open
 ----
 
 - The ECO's second round must route clean. The retry after DRT-1231 kept
-  the first attempt's partial routes, and the markers sit in the band along the
-  banks' north edges. Destroying the wires of every net that the
-  round changed, keeping their guides, before the retry is the next
+  the first attempt's partial routes, and the markers sit in the band along
+  the banks' north edges. A scratch session started from the saved
+  database of the first round (``eco.odb`` and ``eco.spef``, copied to a
+  scratch folder) with a copy of ``eco.tcl`` whose handler also destroys the
+  wires of every net of the round. It repeated the second round's repair
+  (320 cells added or resized, 625 nets) and routed it without DRT-1231 to 0
+  markers in four iterations (2,437, 128, 71, 0), with +8.8 ps of setup at
+  SS, -0.9 ps of hold at FF and 2 slew misses left for the next round. The
+  changed handler was therefore not exercised, and the flow is unchanged.
+  Starting each round from its saved database, or that handler, is the next
   attempt. Whether the new 40 fF output limit crowds buffers into that band
   was not measured.
 - The 15 unused command bits (``cmd_data[8]`` to ``[15]``, ``[20]`` to
