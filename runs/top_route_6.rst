@@ -16,7 +16,11 @@ where they arise, and the top was built again from synthesis at 8 threads::
   and a 40 fF load limit on the outputs (commit be9d016, Specification,
   section Bank timing views).
 
-The bank itself was not built again. Its views were written anew from its
+.. image:: ../doc/images/prf_placed.png
+
+The picture is this run's placed top (``layout_boxes.tcl`` and
+``layout_picture.py`` on ``build/prf/placed.odb``), since the run has no
+final layout. The bank itself was not built again. Its views were written anew from its
 routed database, one corner a session, in 36 to 41 s each, and its sign-off
 was repeated with the new bench (SIGNOFF PASS, 27 passed).
 
