@@ -29,6 +29,17 @@ set slew_margin 20
 set eco_hold_margin 8
 # buffer for the loads over the slew limit
 set eco_slew_buffer BUFx4_ASAP7_75t_R
+
+# an instance pin by its name in the database, INSTANCE/PIN
+proc database_iterm {name} {
+  set split [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance for the pin $name"
+  }
+  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+}
+
 # mean location of some pins, in database units
 proc centre {iterms} {
   set x 0
@@ -65,12 +76,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     foreach line [split [read $file] \n] {
       if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
         # the database keeps the brackets in instance names escaped
-        set split [string last / $pin_name]
-        set inst [$block findInst [string map [list {[} {\[} {]} {\]}] [string range $pin_name 0 [expr {$split - 1}]]]]
-        if {$inst eq "NULL"} {
-          error "eco: no instance for the pin $pin_name"
-        }
-        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        set iterm [database_iterm [string map [list {[} {\[} {]} {\]}] $pin_name]]
         if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "SIGNAL"} {
           dict lappend slew_nets [[$iterm getNet] getName] $iterm
         }
@@ -214,12 +220,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       error "eco: detailed routing stopped: $message"
     }
     # the router prints the database's own name, brackets escaped
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: detailed routing stopped at $pin_name, an instance the database does not hold"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    set net [[database_iterm $pin_name] getNet]
     puts "eco: $pin_name has no access point, net [$net getName] routed again"
     global_route -start_incremental
     odb::dbWire_destroy [$net getWire]
