@@ -1,8 +1,49 @@
 source flow/scripts/open.tcl
+# The stage runs each round in an OpenROAD process of its own, which starts
+# from the saved database of the round before. On the top, a second round
+# run on in the first round's session stopped in detailed routing on a pin
+# without an access point (DRT-1231) and its retry left 212 markers; the same
+# round started from the saved database routed to 0 (runs/top_route_6.rst).
+set eco_rounds 4
+if {![info exists ::env(ECO_ROUND)]} {
+  file delete $build/eco_status.txt
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    exec env ECO_ROUND=$round openroad -no_init -no_splash -threads [ord::thread_count] \
+      -exit flow/scripts/eco.tcl >@stdout 2>@stderr
+    set file [open $build/eco_status.txt]
+    set status [string trim [read $file]]
+    close $file
+    if {$status ni {done more}} {
+      error "eco: round $round ended with the status '$status'"
+    }
+    if {$status eq "done"} {
+      break
+    }
+  }
+  if {$status ne "done"} {
+    error "eco: round $eco_rounds asked for another round"
+  }
+  exit
+}
+set round $::env(ECO_ROUND)
+proc eco_status {status} {
+  global build
+  set file [open $build/eco_status.txt w]
+  puts $file $status
+  close $file
+}
+eco_status running
+
 read_libraries {SS FF}
-open_stage detailed_route
+if {$round == 1} {
+  set spef $build/detailed_route.spef
+  open_stage detailed_route
+} else {
+  set spef $build/eco.spef
+  open_stage eco
+}
 set_parasitics
-read_clocked_constraints [list read_extracted_parasitics $build/detailed_route.spef]
+read_clocked_constraints [list read_extracted_parasitics $spef]
 # A hardened block's timing view gives its input pins no transition limit,
 # so the level's settings can set one on every data pin through the clocks.
 proc limit_data_slew {} {
@@ -11,15 +52,15 @@ proc limit_data_slew {} {
   }
 }
 limit_data_slew
-report_timing_summary eco_before
+if {$round == 1} {
+  report_timing_summary eco_before
+}
 
 set block [ord::get_db_block]
 # The router's new wires can cost the repaired paths some of their margin,
 # and new hold buffers have no parasitics until they are routed, so the
 # stage repeats on the new extraction while slack or slew misses, up to
 # four rounds. The first round runs in any case.
-set spef $build/detailed_route.spef
-set eco_rounds 4
 # Sign-off's slow extraction read chain hops at 0.366 ns against the 0.32 ns
 # limit where this extraction saw no miss (runs/bank_signoff_3.rst), so
 # repair_design runs in every round with a 20% slew margin; a round routes
@@ -30,14 +71,25 @@ set eco_hold_margin 8
 # buffer for the loads over the slew limit
 set eco_slew_buffer BUFx4_ASAP7_75t_R
 
-# an instance pin by its name in the database, INSTANCE/PIN
-proc database_iterm {name} {
+# an instance pin by its name, INSTANCE/PIN. The database keeps the brackets
+# of instance names escaped, as the router prints them, and sta's reports
+# print them bare (escape 1). A hardened block's pin names keep their
+# brackets bare in the database.
+proc database_iterm {name {escape 0}} {
   set split [string last / $name]
-  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  if {$escape} {
+    set inst_name [string map [list {[} {\[} {]} {\]}] $inst_name]
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
   if {$inst eq "NULL"} {
     error "eco: no instance for the pin $name"
   }
-  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin for $name"
+  }
+  return $iterm
 }
 
 # mean location of some pins, in database units
@@ -56,7 +108,8 @@ proc centre {iterms} {
 if {![info exists eco_port_clock_nets]} {
   set eco_port_clock_nets {}
 }
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+# one pass, which the breaks below leave early
+while 1 {
   set setup_misses [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
   set hold_misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0}]
   set slew_misses [sta::max_slew_violation_count]
@@ -75,8 +128,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set file [open $build/reports/eco_slew.rpt]
     foreach line [split [read $file] \n] {
       if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-        # the database keeps the brackets in instance names escaped
-        set iterm [database_iterm [string map [list {[} {\[} {]} {\]}] $pin_name]]
+        if {[string first / $pin_name] < 0} {
+          # a port: repair_design drives it
+          puts "eco: port $pin_name over the slew limit"
+          continue
+        }
+        set iterm [database_iterm $pin_name 1]
         if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "SIGNAL"} {
           dict lappend slew_nets [[$iterm getNet] getName] $iterm
         }
@@ -206,7 +263,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
   # The router can stop on a pin beside a new cell that has lost its access
-  # point (DRT-1231), on a net the ECO did not touch. That net is routed again.
+  # point (DRT-1231), on a net the ECO did not touch. That net and the
+  # round's nets lose their wires and are routed again.
   for {set attempt 1} {1} {incr attempt} {
     # The top's routing kept 38 markers through its later iterations, and an
     # ECO's router would work on them again, so it gets a few iterations.
@@ -221,9 +279,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     # the router prints the database's own name, brackets escaped
     set net [[database_iterm $pin_name] getNet]
-    puts "eco: $pin_name has no access point, net [$net getName] routed again"
+    puts "eco: $pin_name has no access point, net [$net getName] and the round's nets routed again"
     global_route -start_incremental
-    odb::dbWire_destroy [$net getWire]
+    dict set nets [$net getName] $net
+    dict for {name each} $nets {
+      set wire [$each getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
     global_route -end_incremental
   }
   set markers [regexp -all -line {^\s*violation type:} [read [set drc [open $build/reports/eco_route.drc]]]]
@@ -235,9 +299,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     error "eco: detailed routing left $markers violations, more than the $routed before"
   }
 
-  # Extraction drops the router's patches from the session's database, and
-  # a later round or save then lost them (23,436 M2 minimum-area markers at
-  # sign-off), so the saved stage is extracted in a process of its own.
+  # Extraction drops the router's patches from the session's database, so
+  # the saved stage is extracted in a process of its own (23,436 M2
+  # minimum-area markers at sign-off where a later save lost them).
   save_stage eco
   set saved 1
   set spef $build/eco.spef
@@ -246,10 +310,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   read_clocked_constraints [list read_extracted_parasitics $spef]
   limit_data_slew
   report_timing_summary eco_round$round
+  set setup_misses [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
+  set hold_misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0}]
+  if {$round < $eco_rounds && ($setup_misses || $hold_misses || [sta::max_slew_violation_count] > 0)} {
+    eco_status more
+    exit
+  }
+  break
 }
 
-if {![info exists saved]} {
+if {$round == 1 && ![info exists saved]} {
   save_stage eco
   file copy -force $spef $build/eco.spef
 }
 report_timing_summary eco
+eco_status done
