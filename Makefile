@@ -62,7 +62,7 @@ $(eval $(call stage_rule,prf_bank,global_route,global_route,$(BANK)/stitch.odb,$
 $(eval $(call stage_rule,prf_bank,detailed_route,detailed_route,$(BANK)/global_route.odb,$(SDC_prf_bank)))
 $(eval $(call stage_rule,prf_bank,eco,eco,$(BANK)/detailed_route.odb,$(SDC_prf_bank),$(BANK)/eco.spef))
 $(eval $(call stage_rule,prf_bank,fill,fill,$(BANK)/eco.odb,))
-$(eval $(call stage_rule,prf_bank,final,final,$(BANK)/fill.odb,,$(BANK)/final.gds $(BANK)/final.spef $(BANK)/final.v))
+$(eval $(call stage_rule,prf_bank,final,final,$(BANK)/fill.odb,flow/scripts/def_tails.py,$(BANK)/final.gds $(BANK)/final.spef $(BANK)/final.v))
 
 $(eval $(call stage_rule,prf,scan,scan_swap,$(TOP)/1_synth.v,))
 $(eval $(call stage_rule,prf,floorplan,floorplan_top,$(TOP)/scan.odb,))
@@ -79,7 +79,7 @@ $(eval $(call stage_rule,prf,global_route,global_route,$(TOP)/stitch.odb,$(SDC_p
 $(eval $(call stage_rule,prf,detailed_route,detailed_route,$(TOP)/global_route.odb,$(SDC_prf)))
 $(eval $(call stage_rule,prf,eco,eco,$(TOP)/detailed_route.odb,$(SDC_prf),$(TOP)/eco.spef))
 $(eval $(call stage_rule,prf,fill,fill,$(TOP)/eco.odb,))
-$(eval $(call stage_rule,prf,final,final,$(TOP)/fill.odb,$(BANK)/views/prf_bank.gds,$(TOP)/final.gds $(TOP)/final.spef $(TOP)/final.v))
+$(eval $(call stage_rule,prf,final,final,$(TOP)/fill.odb,$(BANK)/views/prf_bank.gds flow/scripts/def_tails.py,$(TOP)/final.gds $(TOP)/final.spef $(TOP)/final.v))
 
 # Bank views for the top, one corner a session. They come from the routed
 # bank once it exists, and from the placed one before (BANK_VIEW_STAGE=placed
