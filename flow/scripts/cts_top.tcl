@@ -68,6 +68,43 @@ foreach bank $scan_banks mux $bank_muxes {
   $cell setLocation [expr {$x - [[$cell getMaster] getWidth] - [dbu 1.0]}] $y
   $cell setPlacementStatus PLACED
 }
+
+# The shift clock generator's registers on test_clk stand beside its clock
+# gates. The placer left three of them at the die's west edge, 110 um from
+# the other twelve, and the ECO's one test clock buffer then gave them 122 ps
+# of clock slew at TT against the 60 ps limit (runs/top_route_7.rst).
+set test_clock [$block findNet test_clk]
+set gates {}
+set registers {}
+foreach iterm [$test_clock getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[string match ICG* [$master getName]]} {
+    lappend gates [$iterm getInst]
+  } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+    lappend registers [$iterm getInst]
+  }
+}
+if {[llength $gates] == 0} {
+  error "no clock gate on test_clk"
+}
+set gate_x 0
+set gate_y 0
+foreach gate $gates {
+  lassign [$gate getLocation] x y
+  incr gate_x $x
+  incr gate_y $y
+}
+set gate_x [expr {$gate_x / [llength $gates]}]
+set gate_y [expr {$gate_y / [llength $gates]}]
+foreach register $registers {
+  lassign [$register getLocation] x y
+  set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+  if {$distance > [dbu 20.0]} {
+    $register setLocation $gate_x $gate_y
+    $register setPlacementStatus PLACED
+    puts [format "cts: %s moved %.1f um to the test clock's gates" [$register getName] [microns $distance]]
+  }
+}
 detailed_placement
 
 # The tree builder balanced the five multiplexer inputs against the trees
@@ -149,6 +186,32 @@ foreach inst [macros] {
   puts [format "cts: %s clocked from %s beside %s, %.1f um from its pins" [$inst getName] \
     [$feed getName] [$nearest getName] [microns $best]]
 }
+
+# Each shift clock leaves its gate through a buffer beside the gate. On the
+# top of runs/top_route_7.rst an ICGx1 drove bank 2's 114 um net alone, which
+# the clock-net repair below left unbuffered: 411 ps of slew at SS, and an
+# arrival bound by the wire that was balanced at SS but came 32 to 68 ps
+# earlier than the other shift clocks at FF, so that hold repair for capture
+# paths out of bank 2 took some 3,000 buffers at global routing.
+foreach mux [concat $bank_muxes [list [$top_mux getName]]] {
+  set load [[$block findInst $mux] findITerm B1]
+  set net [$load getNet]
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  if {$driver eq ""} {
+    error "$mux/B1 has no driver"
+  }
+  lassign [$driver getLocation] x y
+  set name [string map {/ _ ? _} $mux]_shift_drive
+  insert_buffer -buffer_cell $bank_clock_buffer -net [$net getName] -load_pins [list $mux/B1] \
+    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+  set buffered [$load getNet]
+  if {$buffered eq $net} {
+    error "insert_buffer left $mux/B1 on [$net getName]"
+  }
+  $buffered setSigType CLOCK
+  puts "cts: [$net getName] from [[$driver getMaster] getName] drives $mux/B1 through [$buffered getName]"
+}
+detailed_placement
 
 read_clocked_constraints {estimate_parasitics -placement}
 

@@ -428,7 +428,10 @@ close $file
 # The latches stand at the banks' scan inputs, bank 0's at the die's west
 # edge 80 um from the nearest leaf buffer, and read up to 69 ps of clock
 # slew at TT against the 60 ps limit (runs/top_route_4.rst). The latches of
-# each bank take their leaf clock through a buffer beside them.
+# each bank take their clock through a buffer beside them. That buffer hangs
+# on the net above their leaf buffer: fed from the leaf, bank 0's latches
+# came 144 ps after the earliest register of their shift group at SS,
+# against the 100 ps limit (runs/top_route_7.rst).
 estimate_parasitics -placement
 set latch_groups [dict create]
 foreach inst [$block getInsts] {
@@ -447,6 +450,20 @@ dict for {key latches} $latch_groups {
   }
   set x [expr {$x / [llength $latches]}]
   set y [expr {$y / [llength $latches]}]
+  set leaf [$block findNet $clock_name]
+  set leaf_buffer [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  if {$leaf_buffer ne "" && [string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    set parent [[lindex [lmap iterm [$leaf_buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    foreach latch $latches {
+      set pin [$latch findITerm CLK]
+      $pin disconnect
+      $pin connect $parent
+    }
+    puts "scan stitch: lockup latches of bank $bank_index moved from $clock_name to [$parent getName]"
+    set clock_name [$parent getName]
+    # the moved pins need fresh estimates before insert_buffer (EST-0104)
+    estimate_parasitics -placement
+  }
   set name scan_lockup_clock_$bank_index
   insert_buffer -buffer_cell $lockup_clock_buffer -net $clock_name \
     -load_pins [lmap latch $latches {format %s/CLK [$latch getName]}] \
