@@ -113,7 +113,12 @@ while 1 {
   set setup_misses [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
   set hold_misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0}]
   set slew_misses [sta::max_slew_violation_count]
-  if {$round > 1 && !$setup_misses && !$hold_misses && $slew_misses == 0} {
+  # The bank views' 40 fF output limit counts too: on the top of
+  # runs/top_route_8.rst the second round began with 6 capacitance misses,
+  # which the stage did not count after it, and sign-off found 4 to 6 bank
+  # outputs over.
+  set cap_misses [sta::max_capacitance_violation_count]
+  if {$round > 1 && !$setup_misses && !$hold_misses && $slew_misses == 0 && $cap_misses == 0} {
     break
   }
   puts "eco: round $round, setup misses $setup_misses, hold misses $hold_misses, $slew_misses slew and [sta::max_capacitance_violation_count] capacitance misses at the limits"
@@ -121,7 +126,7 @@ while 1 {
   # loads stayed over it at sign-off, on nets of a hold buffer, a repair
   # buffer and three bank outputs, which repair_design left as they were on
   # its own wire estimate (runs/top_route_4.rst). Each round buffers them
-  # below, and the last round repairs slew only.
+  # below, and the last round repairs slew and capacitance only.
   set slew_nets [dict create]
   if {$slew_misses > 0} {
     report_check_types -max_slew -violators > $build/reports/eco_slew.rpt
@@ -142,12 +147,12 @@ while 1 {
     close $file
   }
   if {$round == $eco_rounds} {
-    if {$slew_misses == 0} {
+    if {$slew_misses == 0 && $cap_misses == 0} {
       break
     }
     set setup_misses 0
     set hold_misses 0
-    puts "eco: round $round repairs slew only"
+    puts "eco: round $round repairs slew and capacitance only"
   }
 
   # Only new and resized cells move, and only their nets are routed again.
@@ -312,7 +317,8 @@ while 1 {
   report_timing_summary eco_round$round
   set setup_misses [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
   set hold_misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0}]
-  if {$round < $eco_rounds && ($setup_misses || $hold_misses || [sta::max_slew_violation_count] > 0)} {
+  if {$round < $eco_rounds && ($setup_misses || $hold_misses || [sta::max_slew_violation_count] > 0
+      || [sta::max_capacitance_violation_count] > 0)} {
     eco_status more
     exit
   }
