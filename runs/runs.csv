@@ -46,3 +46,5 @@ top-eco-trial-2,prf,eco round 2 (scratch),+8.8,-,-0.9,0,0,-,-,"scratch session f
 top-route-10,prf,final,+8.8,0.0,+9.0,0,0,4985,42910,"ECO from the saved detailed routing of top-route-9 with one OpenROAD process a round (ace7ec0): four rounds, each routed to 0 markers, +8.8 ps SS and +9.0 ps FF hold; 6,803 hold buffers (10.00%), shift_clk[2] unbuffered (411 ps slew), shift skew 143.6 ps"
 top-signoff-10a,prf,final (sign-off),+8.8,-,+9.0,0,1,4985,42910,"first whole run on top-route-10: slack passes in all 72 items; lvs and drc fail on one M2 tail that def_tails.py reduced to a point, electrical on shift_clk[2]'s slew, clocks on test_clk's slew at TT: SIGNOFF FAIL, 25 passed, recorded"
 top-signoff-10b,prf,final (sign-off),+8.8,-,+9.0,0,0,4985,42910,"repeated after def_tails.py keeps such tails (fb70e68) and the final stage ran again, with prf:electrical and prf:clocks pending: SIGNOFF OPEN, 27 passed, recorded"
+top-route-11,prf,final,+17.4,0.0,+8.1,0,0,4828,40699,"rebuilt from the tree with a buffer at each shift clock gate, test_clk registers beside their gates and lockup latch buffers fed above the leaf (e438feb): global route -32.0/-41.6 ps after repair, detailed route -17.1 ps SS; ECO in two rounds, 0 markers; hold buffers 4,660 (7.09%); shift skew 129.5 ps; flat hold -5.0 ps at FF"
+top-signoff-11,prf,final (sign-off),+17.4,-,+8.1,0,0,4828,40699,"whole run on top-route-11 with the slew rows of top-route-10 taken out: slack passes in all 72 items; electrical fails on 4 to 6 bank outputs over the views' 40 fF (the ECO's round test left capacitance out), clocks on one leaf at 113.65 ps at TT: SIGNOFF FAIL, 27 passed, recorded"

@@ -17,10 +17,11 @@ and a port in that report is skipped with a message. The stages before the
 ECO are those of ``runs/top_route_6.rst`` (tree +11.1 ps SS, global routing
 -34.7 ps SS and -37.0 ps FF hold after repair, detailed routing -79.2 ps SS).
 
-.. image:: ../doc/images/prf_final.png
+.. image:: ../doc/images/prf_final_route7.png
 
 The picture is this run's final layout (``layout_boxes.tcl`` and
-``layout_picture.py`` on ``build/prf/final.odb``).
+``layout_picture.py`` on ``build/prf/final.odb``, kept as
+``doc/images/prf_final_route7.png`` once the top was rebuilt).
 
 ECO
 ---
@@ -170,7 +171,8 @@ Commit e438feb changes the tree and stitching stages for these: each shift
 clock leaves its gate through a buffer beside it, test_clk registers more
 than 20 um from the gates are moved beside them, and the lockup latches'
 buffer hangs on the net above their leaf buffer. The top rebuilt from the
-tree with it is recorded in ``runs/top_route_8.rst``.
+tree with it is recorded in ``runs/top_route_8.rst``, where the banks' early
+shift clocks at FF turn out to be not only bank 2's.
 
 Open
 ----
