@@ -187,6 +187,29 @@ foreach inst [macros] {
     [$feed getName] [$nearest getName] [microns $best]]
 }
 
+# one buffer ahead of the given load pins, at their driver
+proc delay_net {iterms name} {
+  global bank_clock_buffer
+  set net [[lindex $iterms 0] getNet]
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  if {$driver ne ""} {
+    lassign [$driver getLocation] x y
+  } else {
+    set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [$pin_box xMin]
+    set y [$pin_box yMin]
+  }
+  set loads [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell $bank_clock_buffer -net [$net getName] -load_pins $loads \
+    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+  set new_net [[lindex $iterms 0] getNet]
+  if {$new_net eq $net} {
+    error "insert_buffer left [lindex $loads 0] on [$net getName]"
+  }
+  $new_net setSigType CLOCK
+  estimate_parasitics -placement
+}
+
 # Each shift clock leaves its gate through a buffer beside the gate. On the
 # top of runs/top_route_7.rst an ICGx1 drove bank 2's 114 um net alone, which
 # the clock-net repair below left unbuffered: 411 ps of slew at SS, and an
@@ -196,20 +219,8 @@ foreach inst [macros] {
 foreach mux [concat $bank_muxes [list [$top_mux getName]]] {
   set load [[$block findInst $mux] findITerm B1]
   set net [$load getNet]
-  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  if {$driver eq ""} {
-    error "$mux/B1 has no driver"
-  }
-  lassign [$driver getLocation] x y
-  set name [string map {/ _ ? _} $mux]_shift_drive
-  insert_buffer -buffer_cell $bank_clock_buffer -net [$net getName] -load_pins [list $mux/B1] \
-    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-  set buffered [$load getNet]
-  if {$buffered eq $net} {
-    error "insert_buffer left $mux/B1 on [$net getName]"
-  }
-  $buffered setSigType CLOCK
-  puts "cts: [$net getName] from [[$driver getMaster] getName] drives $mux/B1 through [$buffered getName]"
+  delay_net [list $load] [string map {/ _ ? _} $mux]_shift_drive
+  puts "cts: [$net getName] drives $mux/B1 through [[$load getNet] getName]"
 }
 detailed_placement
 
@@ -248,29 +259,6 @@ proc top_mean_arrival {} {
     }
   }
   return [expr {$total / $count}]
-}
-
-# one buffer ahead of the given load pins, at their driver
-proc delay_net {iterms name} {
-  global bank_clock_buffer
-  set net [[lindex $iterms 0] getNet]
-  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  if {$driver ne ""} {
-    lassign [$driver getLocation] x y
-  } else {
-    set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-    set x [$pin_box xMin]
-    set y [$pin_box yMin]
-  }
-  set loads [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  insert_buffer -buffer_cell $bank_clock_buffer -net [$net getName] -load_pins $loads \
-    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-  set new_net [[lindex $iterms 0] getNet]
-  if {$new_net eq $net} {
-    error "insert_buffer left [lindex $loads 0] on [$net getName]"
-  }
-  $new_net setSigType CLOCK
-  estimate_parasitics -placement
 }
 
 proc bank_errors {insertion} {

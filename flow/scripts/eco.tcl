@@ -121,7 +121,7 @@ while 1 {
   if {$round > 1 && !$setup_misses && !$hold_misses && $slew_misses == 0 && $cap_misses == 0} {
     break
   }
-  puts "eco: round $round, setup misses $setup_misses, hold misses $hold_misses, $slew_misses slew and [sta::max_capacitance_violation_count] capacitance misses at the limits"
+  puts "eco: round $round, setup misses $setup_misses, hold misses $hold_misses, $slew_misses slew and $cap_misses capacitance misses at the limits"
   # Loads over the slew limit, on the extraction. After three rounds 16
   # loads stayed over it at sign-off, on nets of a hold buffer, a repair
   # buffer and three bank outputs, which repair_design left as they were on
