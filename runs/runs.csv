@@ -43,8 +43,10 @@ bank-signoff-7,prf_bank,final,79.5,0.0,4.3,0,0,3611,25521,"sign-off repeated wit
 top-route-9a,prf,eco (stopped),-79.2,-,-42.7,0,0,-,-,"top rebuilt from synthesis (RTL 13bde17, views be9d016): global route -34.7/-37.0 ps after repair, detailed route -79.2 ps SS (write_block into u_bank0/wr_data[62] at 125 ps slew), ECO round 1 +8.2 ps SS/-27.8 ps FF; round 2 stopped on DRT-1231 whose handler stripped the escapes from the instance name"
 top-route-9b,prf,eco (stopped),-79.2,-,-42.7,0,212,-,-,"ECO again with the escaped-name fix (30e62df): round 1 repeated (+8.2 ps SS, -27.8 ps FF hold); in round 2 the DRT-1231 net was routed again but the retry ended at 212 markers in the band north of the banks (x 150 to 350 um), so the stage stopped; no routed top with RTL 13bde17 yet"
 top-eco-trial-2,prf,eco round 2 (scratch),+8.8,-,-0.9,0,0,-,-,"scratch session from the saved round-1 ECO database with a handler that would destroy every wire of the round on DRT-1231: the second round's repair (320 cells, 625 nets) routed to 0 markers in four iterations without DRT-1231; 2 slew misses left; not the flow"
+top-route-10-try,prf,eco (stopped),-79.2,-,-42.7,0,0,-,-,"first ECO run of ace7ec0: stopped three minutes in, reading the slew report, because the whole pin name was escaped and bank pins such as u_bank0/wr_data[62] keep bare brackets; only the instance part is escaped now"
 top-route-10,prf,final,+8.8,0.0,+9.0,0,0,4985,42910,"ECO from the saved detailed routing of top-route-9 with one OpenROAD process a round (ace7ec0): four rounds, each routed to 0 markers, +8.8 ps SS and +9.0 ps FF hold; 6,803 hold buffers (10.00%), shift_clk[2] unbuffered (411 ps slew), shift skew 143.6 ps"
 top-signoff-10a,prf,final (sign-off),+8.8,-,+9.0,0,1,4985,42910,"first whole run on top-route-10: slack passes in all 72 items; lvs and drc fail on one M2 tail that def_tails.py reduced to a point, electrical on shift_clk[2]'s slew, clocks on test_clk's slew at TT: SIGNOFF FAIL, 25 passed, recorded"
 top-signoff-10b,prf,final (sign-off),+8.8,-,+9.0,0,0,4985,42910,"repeated after def_tails.py keeps such tails (fb70e68) and the final stage ran again, with prf:electrical and prf:clocks pending: SIGNOFF OPEN, 27 passed, recorded"
+top-route-11-try,prf,stitch (stopped),+12.5,-,+11.1,-,-,-,-,"first rebuild with e438feb: the tree ran (632 s), stitching stopped with EST-0104 after moving the lockup latches' clock pins without a new estimate; the stage now estimates again"
 top-route-11,prf,final,+17.4,0.0,+8.1,0,0,4828,40699,"rebuilt from the tree with a buffer at each shift clock gate, test_clk registers beside their gates and lockup latch buffers fed above the leaf (e438feb): global route -32.0/-41.6 ps after repair, detailed route -17.1 ps SS; ECO in two rounds, 0 markers; hold buffers 4,660 (7.09%); shift skew 129.5 ps; flat hold -5.0 ps at FF"
 top-signoff-11,prf,final (sign-off),+17.4,-,+8.1,0,0,4828,40699,"whole run on top-route-11 with the slew rows of top-route-10 taken out: slack passes in all 72 items; electrical fails on 4 to 6 bank outputs over the views' 40 fF (the ECO's round test left capacitance out), clocks on one leaf at 113.65 ps at TT: SIGNOFF FAIL, 27 passed, recorded"

@@ -150,3 +150,7 @@ Open
   the buffer fed from the leaf).
 - Flat timing's hold at FF from the write ports, and the balance of the
   banks' pins at FF: the tree balances at SS only.
+- After this run, commit 90a504e made the shift clock buffers use the tree
+  stage's existing ``delay_net`` procedure (the same cells and names) and
+  commit 6b13d9a made the ECO count capacitance misses. Neither was run, so
+  the top's tree and ECO stages are stale against the recorded databases.
