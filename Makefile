@@ -43,6 +43,8 @@ BANK_VIEWS := $(BANK)/views/prf_bank.lef $(BANK)/views/prf_bank_ss.lib $(BANK)/v
 
 # the top reads the bank's views in every stage
 VIEWS_prf := $(BANK_VIEWS)
+# the tree and global routing balance the banks' clock pins on their latencies
+BANK_CLOCKS := flow/scripts/bank_clocks.tcl $(BANK)/views/prf_bank_ss_latency.txt $(BANK)/views/prf_bank_ff_latency.txt
 
 $(eval $(call synth_rules,prf_bank,$(RTL)))
 $(eval $(call synth_rules,prf,$(RTL)))
@@ -73,9 +75,9 @@ $(eval $(call stage_rule,prf,pdn,pdn_top,$(TOP)/tap.odb,))
 $(eval $(call stage_rule,prf,global_place,global_place,$(TOP)/pdn.odb,$(SDC_prf)))
 $(eval $(call stage_rule,prf,resize,resize,$(TOP)/global_place.odb,$(SDC_prf)))
 $(eval $(call stage_rule,prf,placed,detail_place,$(TOP)/resize.odb,$(SDC_prf)))
-$(eval $(call stage_rule,prf,cts,cts_top,$(TOP)/placed.odb,$(SDC_prf) $(BANK)/views/prf_bank_ss_latency.txt))
+$(eval $(call stage_rule,prf,cts,cts_top,$(TOP)/placed.odb,$(SDC_prf) $(BANK_CLOCKS)))
 $(eval $(call stage_rule,prf,stitch,scan_stitch,$(TOP)/cts.odb,$(SDC_prf),$(TOP)/scan_chains.txt))
-$(eval $(call stage_rule,prf,global_route,global_route,$(TOP)/stitch.odb,$(SDC_prf)))
+$(eval $(call stage_rule,prf,global_route,global_route,$(TOP)/stitch.odb,$(SDC_prf) $(BANK_CLOCKS)))
 $(eval $(call stage_rule,prf,detailed_route,detailed_route,$(TOP)/global_route.odb,$(SDC_prf)))
 $(eval $(call stage_rule,prf,eco,eco,$(TOP)/detailed_route.odb,$(SDC_prf),$(TOP)/eco.spef))
 $(eval $(call stage_rule,prf,fill,fill,$(TOP)/eco.odb,))

@@ -1,4 +1,5 @@
 source flow/scripts/open.tcl
+source flow/scripts/bank_clocks.tcl
 read_libraries {SS FF}
 open_stage placed
 read_constraints
@@ -42,21 +43,7 @@ foreach inst [macros] {
 puts "cts: [llength $ram_pins] context RAM clock pins off the tree"
 
 # the clock multiplexers of the banks and of the top
-set bank_muxes {}
-foreach bank $scan_banks {
-  set net [[[$block findInst $bank] findITerm clk] getNet]
-  while {1} {
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-  }
-  if {$driver eq "" || [[$driver getMaster] getName] ne "AO22x2_ASAP7_75t_R"} {
-    error "$bank clk does not come from a clock multiplexer"
-  }
-  lappend bank_muxes [$driver getName]
-}
+set bank_muxes [bank_clock_muxes]
 set top_mux [[lindex [lmap iterm [$top_clock getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
 
 
@@ -187,29 +174,6 @@ foreach inst [macros] {
     [$feed getName] [$nearest getName] [microns $best]]
 }
 
-# one buffer ahead of the given load pins, at their driver
-proc delay_net {iterms name} {
-  global bank_clock_buffer
-  set net [[lindex $iterms 0] getNet]
-  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  if {$driver ne ""} {
-    lassign [$driver getLocation] x y
-  } else {
-    set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-    set x [$pin_box xMin]
-    set y [$pin_box yMin]
-  }
-  set loads [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  insert_buffer -buffer_cell $bank_clock_buffer -net [$net getName] -load_pins $loads \
-    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-  set new_net [[lindex $iterms 0] getNet]
-  if {$new_net eq $net} {
-    error "insert_buffer left [lindex $loads 0] on [$net getName]"
-  }
-  $new_net setSigType CLOCK
-  estimate_parasitics -placement
-}
-
 # Each shift clock leaves its gate through a buffer beside the gate. On the
 # top of runs/top_route_7.rst an ICGx1 drove bank 2's 114 um net alone, which
 # the clock-net repair below left unbuffered: 411 ps of slew at SS, and an
@@ -229,82 +193,9 @@ read_clocked_constraints {estimate_parasitics -placement}
 repair_clock_nets
 estimate_parasitics -placement
 
-# Bank pins against the top's registers
-#
-# A bank's registers see its clk pin's arrival plus the bank's own insertion
-# delay, which its timing view's latency file gives at each corner. In the
-# functional modes each bank net gets buffers after its multiplexer, or the
-# top's root one, until every bank's registers lie within half a buffer of
-# the top's mean at SS. In the scan modes the shift clock nets ahead of the
-# multiplexers get buffers the same way.
-proc bank_latency {corner} {
-  global bank_views
-  set file [open $bank_views/prf_bank_[string tolower $corner]_latency.txt]
-  set text [read $file]
-  close $file
-  if {![regexp {mean (-?[0-9.]+)} $text -> mean]} {
-    error "no mean latency in the bank's $corner latency file"
-  }
-  return $mean
-}
-
-proc top_mean_arrival {} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_cells -of_objects $pin]
-    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]] && ![string match u_shift_clock_gen* [get_full_name $cell]]} {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
-
-proc bank_errors {insertion} {
-  set top [top_mean_arrival]
-  set errors {}
-  foreach bank $::scan_banks {
-    lappend errors [expr {$top - [get_property [get_pins $bank/clk] arrival_max_rise] - $insertion}]
-  }
-  return [list $top $errors]
-}
-
-set insertion [bank_latency SS]
-set tolerance [expr {$bank_clock_step / 2}]
-foreach {mode case nets_for} {func 0 after scan 1 before} {
-  set_case_analysis $case [get_ports test_mode]
-  for {set round 0} {$round <= $bank_clock_buffers_max} {incr round} {
-    lassign [bank_errors $insertion] top errors
-    puts [format "cts: %s round %d, top registers at %.1f ps, banks off by %s ps" $mode $round $top \
-      [join [lmap error $errors {format %.1f $error}] " "]]
-    if {[tcl::mathfunc::min {*}$errors] < -$tolerance} {
-      # the top's registers are early: delay the top's side
-      if {$mode eq "func"} {
-        set loads [lmap iterm [[[$top_mux findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      } else {
-        set loads [list [$top_mux findITerm B1]]
-      }
-      delay_net $loads top_clock_${mode}_delay$round
-    } elseif {[tcl::mathfunc::max {*}$errors] > $tolerance} {
-      foreach bank $scan_banks mux $bank_muxes error $errors {
-        if {$error > $tolerance} {
-          if {$mode eq "func"} {
-            delay_net [list [[$block findInst $bank] findITerm clk]] ${bank}_clock_${mode}_delay$round
-          } else {
-            delay_net [list [[$block findInst $mux] findITerm B1]] ${bank}_clock_${mode}_delay$round
-          }
-        }
-      }
-    } else {
-      break
-    }
-    if {$round == $bank_clock_buffers_max} {
-      error "the bank clocks need more than $bank_clock_buffers_max delay buffers in $mode"
-    }
-  }
-  unset_case_analysis [get_ports test_mode]
-}
+# Bank pins against the top's registers (bank_clocks.tcl), on the placement
+# estimate. Global routing balances them again on its routes.
+balance_bank_clocks $bank_muxes $top_mux [expr {$bank_clock_step / 2}] {estimate_parasitics -placement} cts
 
 # The read ready outputs run from hold_young_reads through every bank's
 # arbiter to the pins and missed their 560 ps budget by 24 ps after repair,

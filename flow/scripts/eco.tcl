@@ -146,6 +146,39 @@ while 1 {
     }
     close $file
   }
+  # Drivers over their capacitance limit, on the extraction. The bank
+  # views' outputs allow 40 fF, and repair_design, which judges its own
+  # wire estimate, left bank outputs at up to 45.7 fF on routed nets of
+  # 80 um to six loads (runs/top_route_8.rst). Each such driver gets a
+  # buffer near it that takes all its loads, so the driver sees one short
+  # wire and the buffer drives the long one.
+  set cap_nets [dict create]
+  if {$cap_misses > 0} {
+    report_check_types -max_capacitance -violators > $build/reports/eco_capacitance.rpt
+    set file [open $build/reports/eco_capacitance.rpt]
+    set parsed 0
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        incr parsed
+        if {[string first / $pin_name] < 0} {
+          puts "eco: port $pin_name over the capacitance limit"
+          continue
+        }
+        set iterm [database_iterm $pin_name 1]
+        if {[$iterm isOutputSignal] && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          dict set cap_nets [[$iterm getNet] getName] $iterm
+        }
+      }
+    }
+    close $file
+    if {$parsed == 0} {
+      error "eco: $cap_misses capacitance misses, and no violation read from $build/reports/eco_capacitance.rpt"
+    }
+    # the driver's buffer takes the loads over the slew limit too
+    foreach name [dict keys $cap_nets] {
+      dict unset slew_nets $name
+    }
+  }
   if {$round == $eco_rounds} {
     if {$slew_misses == 0 && $cap_misses == 0} {
       break
@@ -206,10 +239,27 @@ while 1 {
       -load_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
       -location [list [microns $x] [microns $y]] -buffer_name slew_buffer -net_name slew_buffer_net
   }
-  if {[dict size $slew_nets] > 0} {
+  dict for {name driver} $cap_nets {
+    set net [$block findNet $name]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    # a quarter of the way from the driver to the loads' centre
+    lassign [centre $loads] x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [expr {$driver_x + ($x - $driver_x) / 4}]
+    set y [expr {$driver_y + ($y - $driver_y) / 4}]
+    insert_buffer -buffer_cell $eco_slew_buffer -net $name \
+      -load_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+      -location [list [microns $x] [microns $y]] -buffer_name cap_buffer -net_name cap_buffer_net
+    puts "eco: [[$driver getInst] getName]/[[$driver getMTerm] getName] drives [llength $loads] loads through a buffer"
+  }
+  if {[dict size $slew_nets] + [dict size $cap_nets] > 0} {
     # sharper edges can cost hold, in the last round too
     set hold_after [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
-    puts [format "eco: %d nets buffered for slew, hold %.1f ps before routing" [dict size $slew_nets] $hold_after]
+    puts [format "eco: %d nets buffered for slew and %d for capacitance, hold %.1f ps before routing" \
+      [dict size $slew_nets] [dict size $cap_nets] $hold_after]
     if {$hold_after < 0} {
       set hold_misses 1
     }

@@ -30,6 +30,31 @@ puts "global route: overflow $overflow"
 estimate_parasitics -global_routing
 report_timing_summary global_route_unrepaired
 
+# The top's banks against its registers again, on the routes. On the top of
+# runs/top_route_8.rst the tree stage balanced them within 8 ps on the
+# placement estimate, and the routes made the top's tree 70 ps later at SS
+# (some 5 ps a level) and the banks' pins only 10 to 48 ps later, so that
+# the banks' registers came 27 to 58 ps early at SS and up to 59 ps at FF,
+# as the final extraction also read. New buffers are routed incrementally.
+if {$scan_banks ne {}} {
+  source flow/scripts/bank_clocks.tcl
+  set top_mux [lindex [lmap inst [[ord::get_db_block] getInsts] {expr {[string match $top_clock_mux [$inst getName]] ? $inst : [continue]}}] 0]
+  if {$top_mux eq ""} {
+    error "no top clock multiplexer $top_clock_mux"
+  }
+  global_route -start_incremental
+  balance_bank_clocks [bank_clock_muxes] $top_mux [expr {$bank_clock_step / 2}] {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } global_route
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_timing_summary global_route_balanced
+}
+
 # The incremental router prints no congestion table, and a full route takes
 # under a minute here, so the repaired placement is routed again in full.
 if {$overflow == 0} {

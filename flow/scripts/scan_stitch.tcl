@@ -427,11 +427,55 @@ close $file
 # lockup latch clocks
 # The latches stand at the banks' scan inputs, bank 0's at the die's west
 # edge 80 um from the nearest leaf buffer, and read up to 69 ps of clock
-# slew at TT against the 60 ps limit (runs/top_route_4.rst). The latches of
-# each bank take their clock through a buffer beside them. That buffer hangs
-# on the net above their leaf buffer: fed from the leaf, bank 0's latches
-# came 144 ps after the earliest register of their shift group at SS,
-# against the 100 ps limit (runs/top_route_7.rst).
+# slew at TT against the 60 ps limit fed from a leaf (runs/top_route_4.rst).
+# The latches of each bank take their clock through a buffer of their own.
+# Hung on the net above their leaf buffer, with the buffer beside them,
+# bank 0's latches still came 129.5 ps after the earliest register of their
+# shift group at SS against the 100 ps limit, and the long branch to bank
+# 2's buffer slowed that net's other leaf buffers, whose registers read
+# 113.65 ps of clock slew at TT (runs/top_route_8.rst). The buffer now
+# stands beside the driver of the tree net that feeds it, so that it drives
+# the long wire and the tree nets carry no branch to it, and it is fed from
+# the level of the tree, from the leaf's parent upwards, that brings the
+# latches nearest the mean arrival of the top's registers.
+proc top_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]] && ![string match u_shift_clock_gen* [get_full_name $cell]]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+# the net above a tree buffer's input net, or "" where no buffer drives it
+proc net_above {net} {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[input_of [$driver getInst]] getNet]
+}
+# the buffer's input on the given net, the buffer beside that net's driver
+proc feed_latch_buffer {buffer net} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  lassign [[[driver_of $net] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+proc latch_arrival {latches} {
+  set latest -1e30
+  foreach latch $latches {
+    set latest [expr {max($latest, [get_property [get_pins [$latch getName]/CLK] arrival_max_rise])}]
+  }
+  return $latest
+}
+set latch_levels 4
 estimate_parasitics -placement
 set latch_groups [dict create]
 foreach inst [$block getInsts] {
@@ -441,30 +485,13 @@ foreach inst [$block getInsts] {
 }
 dict for {key latches} $latch_groups {
   lassign $key clock_name bank_index
-  set x 0
-  set y 0
-  foreach latch $latches {
-    lassign [$latch getLocation] latch_x latch_y
-    incr x $latch_x
-    incr y $latch_y
-  }
-  set x [expr {$x / [llength $latches]}]
-  set y [expr {$y / [llength $latches]}]
   set leaf [$block findNet $clock_name]
-  set leaf_buffer [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  if {$leaf_buffer ne "" && [string match BUF* [[$leaf_buffer getMaster] getName]]} {
-    set parent [[lindex [lmap iterm [$leaf_buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-    foreach latch $latches {
-      set pin [$latch findITerm CLK]
-      $pin disconnect
-      $pin connect $parent
-    }
-    puts "scan stitch: lockup latches of bank $bank_index moved from $clock_name to [$parent getName]"
-    set clock_name [$parent getName]
-    # the moved pins need fresh estimates before insert_buffer (EST-0104)
-    estimate_parasitics -placement
+  set parent [net_above $leaf]
+  if {$parent eq ""} {
+    error "the lockup latches of bank $bank_index hang on $clock_name, which no tree buffer drives"
   }
   set name scan_lockup_clock_$bank_index
+  lassign [[[driver_of $parent] getInst] getLocation] x y
   insert_buffer -buffer_cell $lockup_clock_buffer -net $clock_name \
     -load_pins [lmap latch $latches {format %s/CLK [$latch getName]}] \
     -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
@@ -473,7 +500,26 @@ dict for {key latches} $latch_groups {
     error "insert_buffer left the lockup latches of bank $bank_index on $clock_name"
   }
   $buffered setSigType CLOCK
-  puts "scan stitch: [llength $latches] lockup latches of bank $bank_index on [$buffered getName] from $clock_name"
+  set buffer [[driver_of $buffered] getInst]
+  # each level from the leaf's parent upwards, while one is late
+  set target [top_register_mean]
+  set best {}
+  set net $parent
+  for {set level 1} {$level <= $latch_levels && $net ne ""} {incr level} {
+    feed_latch_buffer $buffer $net
+    set error [expr {[latch_arrival $latches] - $target}]
+    puts [format "scan stitch: lockup latches of bank %d fed from %s, %.1f ps from the top's mean register arrival %.1f ps" \
+      $bank_index [$net getName] $error $target]
+    if {$best eq {} || abs($error) < abs([lindex $best 1])} {
+      set best [list $net $error]
+    }
+    if {$error <= 0} {
+      break
+    }
+    set net [net_above $net]
+  }
+  feed_latch_buffer $buffer [lindex $best 0]
+  puts "scan stitch: [llength $latches] lockup latches of bank $bank_index on [$buffered getName] from [[lindex $best 0] getName]"
 }
 
 # long chain wires get buffers, shift paths their hold repair
