@@ -54,7 +54,6 @@ set scan_excluded {u_shift_clock_gen/*}
 set scan_chains 16
 set scan_banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set lockup_latch DLLx1_ASAP7_75t_L
-set lockup_clock_buffer BUFx4_ASAP7_75t_L
 set scan_band_height 2.16
 
 # clock tree and repair, in ps

@@ -42,6 +42,9 @@ if {$scan_banks ne {}} {
   if {$top_mux eq ""} {
     error "no top clock multiplexer $top_clock_mux"
   }
+  # insert_buffer legalises its buffer with the detailed placer, which
+  # crashed in pointOffMacro until a detailed_placement had set it up
+  detailed_placement
   global_route -start_incremental
   balance_bank_clocks [bank_clock_muxes] $top_mux [expr {$bank_clock_step / 2}] {
     detailed_placement

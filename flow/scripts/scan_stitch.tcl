@@ -354,18 +354,24 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   }
   set latch [odb::dbInst_create $block $latch_master "scan_lockup_$k"]
   [$latch findITerm D] connect $net
-  # The latch takes the leaf clock net whose buffer stands nearest to it. On
-  # the leaf net of the flop that feeds it, at the far end of a long wire,
-  # the latches came up to 100 ps after the top's flops.
+  # The latch is one more sink of the leaf clock net whose buffer stands
+  # nearest the bank's scan input, and stands beside that buffer, so that
+  # its clock comes as the top's registers' does and the distance to the
+  # bank is data wire. On the leaf net of the flop that feeds it, at the far
+  # end of a long wire, the latches came up to 100 ps after the top's flops;
+  # at the bank's pin on the nearest leaf, 80 um from its buffer, they read
+  # 69 ps of clock slew at TT against the 60 ps limit (runs/top_route_4.rst);
+  # there through a buffer of their own, they came 129.5 ps after the
+  # earliest register of their group at SS against the 100 ps limit, and
+  # the branch to that buffer slowed a tree net, whose leaf's registers read
+  # 113.65 ps of clock slew at TT (runs/top_route_8.rst).
   set latch_clock [nearest_leaf $leaf_nets [$bank_in getAvgXY]]
   [$latch findITerm CLK] connect $latch_clock
   set latched [odb::dbNet_create $block "scan_lockup_${k}_q"]
   [$latch findITerm Q] connect $latched
   $bank_in connect $latched
-  lassign [$bank_in getAvgXY] ok px py
-  set bank_box [$bank getBBox]
-  set lx [expr {max([$bank_box xMin] - [dbu 3.0], [[$block getCoreArea] xMin])}]
-  $latch setLocation $lx $py
+  lassign [[[driver_of $latch_clock] getInst] getLocation] lx ly
+  $latch setLocation $lx $ly
   $latch setPlacementStatus PLACED
   lappend description "  latch scan_lockup_$k $lockup_latch on [$latch_clock getName]"
   lappend description "  bank [$bank getName] segment [expr {$k % 4}]"
@@ -424,20 +430,7 @@ set file [open $build/scan_chains.txt w]
 puts $file [join $description \n]
 close $file
 
-# lockup latch clocks
-# The latches stand at the banks' scan inputs, bank 0's at the die's west
-# edge 80 um from the nearest leaf buffer, and read up to 69 ps of clock
-# slew at TT against the 60 ps limit fed from a leaf (runs/top_route_4.rst).
-# The latches of each bank take their clock through a buffer of their own.
-# Hung on the net above their leaf buffer, with the buffer beside them,
-# bank 0's latches still came 129.5 ps after the earliest register of their
-# shift group at SS against the 100 ps limit, and the long branch to bank
-# 2's buffer slowed that net's other leaf buffers, whose registers read
-# 113.65 ps of clock slew at TT (runs/top_route_8.rst). The buffer now
-# stands beside the driver of the tree net that feeds it, so that it drives
-# the long wire and the tree nets carry no branch to it, and it is fed from
-# the level of the tree, from the leaf's parent upwards, that brings the
-# latches nearest the mean arrival of the top's registers.
+# the lockup latches' clock arrival against the top's registers' mean
 proc top_register_mean {} {
   set total 0.0
   set count 0
@@ -450,76 +443,15 @@ proc top_register_mean {} {
   }
   return [expr {$total / $count}]
 }
-# the net above a tree buffer's input net, or "" where no buffer drives it
-proc net_above {net} {
-  set driver [driver_of $net]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  return [[input_of [$driver getInst]] getNet]
-}
-# the buffer's input on the given net, the buffer beside that net's driver
-proc feed_latch_buffer {buffer net} {
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
-  lassign [[[driver_of $net] getInst] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
-}
-proc latch_arrival {latches} {
-  set latest -1e30
-  foreach latch $latches {
-    set latest [expr {max($latest, [get_property [get_pins [$latch getName]/CLK] arrival_max_rise])}]
-  }
-  return $latest
-}
-set latch_levels 4
 estimate_parasitics -placement
-set latch_groups [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^scan_lockup_([0-9]+)$} [$inst getName] -> k]} {
-    dict lappend latch_groups [list [[[$inst findITerm CLK] getNet] getName] [expr {$k / 4}]] $inst
-  }
-}
-dict for {key latches} $latch_groups {
-  lassign $key clock_name bank_index
-  set leaf [$block findNet $clock_name]
-  set parent [net_above $leaf]
-  if {$parent eq ""} {
-    error "the lockup latches of bank $bank_index hang on $clock_name, which no tree buffer drives"
-  }
-  set name scan_lockup_clock_$bank_index
-  lassign [[[driver_of $parent] getInst] getLocation] x y
-  insert_buffer -buffer_cell $lockup_clock_buffer -net $clock_name \
-    -load_pins [lmap latch $latches {format %s/CLK [$latch getName]}] \
-    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-  set buffered [[[lindex $latches 0] findITerm CLK] getNet]
-  if {[$buffered getName] eq $clock_name} {
-    error "insert_buffer left the lockup latches of bank $bank_index on $clock_name"
-  }
-  $buffered setSigType CLOCK
-  set buffer [[driver_of $buffered] getInst]
-  # each level from the leaf's parent upwards, while one is late
-  set target [top_register_mean]
-  set best {}
-  set net $parent
-  for {set level 1} {$level <= $latch_levels && $net ne ""} {incr level} {
-    feed_latch_buffer $buffer $net
-    set error [expr {[latch_arrival $latches] - $target}]
-    puts [format "scan stitch: lockup latches of bank %d fed from %s, %.1f ps from the top's mean register arrival %.1f ps" \
-      $bank_index [$net getName] $error $target]
-    if {$best eq {} || abs($error) < abs([lindex $best 1])} {
-      set best [list $net $error]
+if {$scan_banks ne {}} {
+  set mean [top_register_mean]
+  foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+      puts [format "scan stitch: %s on %s, %.1f ps from the top's mean register arrival %.1f ps" [$inst getName] \
+        [[[$inst findITerm CLK] getNet] getName] [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean}] $mean]
     }
-    if {$error <= 0} {
-      break
-    }
-    set net [net_above $net]
   }
-  feed_latch_buffer $buffer [lindex $best 0]
-  puts "scan stitch: [llength $latches] lockup latches of bank $bank_index on [$buffered getName] from [[lindex $best 0] getName]"
 }
 
 # long chain wires get buffers, shift paths their hold repair
