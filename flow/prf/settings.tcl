@@ -95,3 +95,11 @@ set eco_port_clock_buffer BUFx4_ASAP7_75t_L
 # more than the bank's own cells took (runs/top_route_4.rst). The ECO holds
 # every data pin to the kit's 320 ps, in ps.
 set eco_data_slew_limit 320
+# Sign-off judges the clock slew at register pins at TT against 60 ps. On
+# the top of runs/top_route_9.rst the five registers of one leaf, whose net
+# the router took some 30 um around the rows of bank pins, read 87 to 96 ps
+# at TT and 102 to 110 ps at SS, and no register within the limit at TT read
+# more than 72 ps at SS. The ECO gives registers over this slew at SS, in
+# ps, a leaf buffer of their own.
+set eco_clock_slew_limit 85
+set eco_clock_buffer BUFx8_ASAP7_75t_L

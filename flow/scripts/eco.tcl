@@ -223,6 +223,62 @@ while 1 {
     }
   }
 
+  # Registers over the level's clock slew limit at SS leave their leaf
+  # net: each cluster of them (runs of sinks less than 10 um apart in x)
+  # gets a buffer of its own at its centre, fed from the net above the leaf
+  # buffer, so that the long wire is on that net's stronger driver.
+  if {$round == 1 && [info exists eco_clock_slew_limit]} {
+    set split_sinks [dict create]
+    foreach pin [all_registers -clock_pins] {
+      if {![regexp {^(SDF|DFF|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      if {[get_property $pin slew_max] > $eco_clock_slew_limit} {
+        set iterm [database_iterm [get_full_name $pin] 1]
+        dict lappend split_sinks [[$iterm getNet] getName] $iterm
+      }
+    }
+    dict for {name sinks} $split_sinks {
+      set net [$block findNet $name]
+      set leaf_buffer [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        error "eco: [llength $sinks] clock pins over the clock slew limit on $name, which no buffer drives"
+      }
+      set parent [[lindex [lmap iterm [$leaf_buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+      set ordered [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+      }}} $sinks]
+      set clusters [list [list [lindex $ordered 0]]]
+      foreach iterm [lrange $ordered 1 end] {
+        set last [lindex $clusters end end]
+        if {[lindex [$iterm getAvgXY] 1] - [lindex [$last getAvgXY] 1] > [dbu 10.0]} {
+          lappend clusters [list $iterm]
+        } else {
+          lset clusters end [concat [lindex $clusters end] [list $iterm]]
+        }
+      }
+      foreach cluster $clusters {
+        lassign [centre $cluster] x y
+        foreach iterm $cluster {
+          $iterm disconnect
+          $iterm connect $parent
+        }
+        insert_buffer -buffer_cell $eco_clock_buffer -net [$parent getName] \
+          -load_pins [lmap iterm $cluster {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+          -location [list [microns $x] [microns $y]] -buffer_name clock_split -net_name clock_split_net
+        set split [[lindex $cluster 0] getNet]
+        if {$split eq $parent} {
+          error "eco: insert_buffer left the clock pins of $name on [$parent getName]"
+        }
+        $split setSigType CLOCK
+        dict set clock_nets [$split getName] $split
+        puts "eco: [llength $cluster] clock pins of $name over the clock slew limit on [$split getName] from [$parent getName]"
+      }
+      dict set clock_nets $name $net
+      dict set clock_nets [$parent getName] $parent
+    }
+  }
+
   # The loads over the limit get a buffer of their own, halfway between
   # their driver and their centre, which splits the long wire.
   dict for {name loads} $slew_nets {

@@ -353,6 +353,10 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     $bank_in disconnect
   }
   set latch [odb::dbInst_create $block $latch_master "scan_lockup_$k"]
+  # The chain description names the latch's cell, so no repair may resize
+  # it: stitching's repair_design had made bank 0's four DLLx2, against the
+  # DLLx1 that the description gave (runs/top_route_9.rst).
+  $latch setDoNotTouch 1
   [$latch findITerm D] connect $net
   # The latch is one more sink of the leaf clock net whose buffer stands
   # nearest the bank's scan input, and stands beside that buffer, so that
