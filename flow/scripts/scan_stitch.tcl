@@ -353,10 +353,6 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     $bank_in disconnect
   }
   set latch [odb::dbInst_create $block $latch_master "scan_lockup_$k"]
-  # The chain description names the latch's cell, so no repair may resize
-  # it: stitching's repair_design had made bank 0's four DLLx2, against the
-  # DLLx1 that the description gave (runs/top_route_9.rst).
-  $latch setDoNotTouch 1
   [$latch findITerm D] connect $net
   # The latch is one more sink of the leaf clock net whose buffer stands
   # nearest the bank's scan input, and stands beside that buffer, so that
@@ -430,9 +426,6 @@ if {$loops > 0} {
 set lengths [lmap segment $segments {llength $segment}]
 puts "scan stitch: segment lengths $lengths"
 
-set file [open $build/scan_chains.txt w]
-puts $file [join $description \n]
-close $file
 
 # the lockup latches' clock arrival against the top's registers' mean
 proc top_register_mean {} {
@@ -507,4 +500,19 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_timing_summary stitch
+
+# The description is written last, with each latch's cell as the repairs
+# left it: repair_design made bank 0's four latches DLLx2 for their wires to
+# the bank, against the DLLx1 of a description written before it
+# (runs/top_route_9.rst).
+set lines {}
+foreach line $description {
+  if {[regexp {^  latch (\S+) \S+ (on .*)$} $line -> name rest]} {
+    set line "  latch $name [[[$block findInst $name] getMaster] getName] $rest"
+  }
+  lappend lines $line
+}
+set file [open $build/scan_chains.txt w]
+puts $file [join $lines \n]
+close $file
 save_stage stitch
