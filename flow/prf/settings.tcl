@@ -103,3 +103,11 @@ set eco_data_slew_limit 320
 # ps, a leaf buffer of their own.
 set eco_clock_slew_limit 85
 set eco_clock_buffer BUFx8_ASAP7_75t_L
+# Flat timing judges the inputs' hold against the mean clock arrival over
+# both levels' registers, which lay 8.9 ps before the top's own at FF on the
+# top of runs/top_route_9.rst, and read -2.8 ps of hold from wr1_data and
+# rd4_req_valid there, where the flow's worst hold was +7.3 ps. The ECO gives
+# functional inputs under this hold slack a delay buffer at the port, in ps.
+set eco_port_hold_margin 20
+set eco_port_hold_ports {rd*_req_valid rd*_req_addr* rd*_rsp_ready wr*_valid wr*_addr* wr*_data* cmd_valid cmd_data* rsp_ready}
+set eco_port_hold_buffer BUFx2_ASAP7_75t_R

@@ -334,6 +334,25 @@ while 1 {
   if {$setup_misses || $hold_misses} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
+  # Inputs whose hold slack is under the level's port margin get a delay
+  # buffer at the port, ahead of all their loads.
+  if {[info exists eco_port_hold_margin] && $round < $eco_rounds} {
+    set short_ports {}
+    foreach port [get_ports $eco_port_hold_ports] {
+      if {[get_property $port slack_min] < $eco_port_hold_margin} {
+        lappend short_ports [get_full_name $port]
+      }
+    }
+    foreach port $short_ports {
+      set net [[$block findBTerm $port] getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      insert_buffer -buffer_cell $eco_port_hold_buffer -net [$net getName] \
+        -load_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+        -location [list [microns [$pin_box xMin]] [microns [$pin_box yMin]]] -buffer_name port_hold -net_name port_hold_net
+    }
+    puts "eco: [llength $short_ports] inputs under the port hold margin get a delay buffer"
+  }
   set_dont_use_cells
 
   set changed {}
