@@ -50,3 +50,5 @@ top-signoff-10b,prf,final (sign-off),+8.8,-,+9.0,0,0,4985,42910,"repeated after 
 top-route-11-try,prf,stitch (stopped),+12.5,-,+11.1,-,-,-,-,"first rebuild with e438feb: the tree ran (632 s), stitching stopped with EST-0104 after moving the lockup latches' clock pins without a new estimate; the stage now estimates again"
 top-route-11,prf,final,+17.4,0.0,+8.1,0,0,4828,40699,"rebuilt from the tree with a buffer at each shift clock gate, test_clk registers beside their gates and lockup latch buffers fed above the leaf (e438feb): global route -32.0/-41.6 ps after repair, detailed route -17.1 ps SS; ECO in two rounds, 0 markers; hold buffers 4,660 (7.09%); shift skew 129.5 ps; flat hold -5.0 ps at FF"
 top-signoff-11,prf,final (sign-off),+17.4,-,+8.1,0,0,4828,40699,"whole run on top-route-11 with the slew rows of top-route-10 taken out: slack passes in all 72 items; electrical fails on 4 to 6 bank outputs over the views' 40 fF (the ECO's round test left capacitance out), clocks on one leaf at 113.65 ps at TT: SIGNOFF FAIL, 27 passed, recorded"
+top-route-12-try,prf,global_route (stopped),+10.1,-,+11.3,0,-,-,-,"d0a974d: tree balanced on the mean of SS and FF errors; stitching with each bank's latch buffer beside the driver of a tree net read bank 0's latches 146 to 155 ps after the top's mean at every level; global routing crashed in insert_buffer (detailed placer pointOffMacro) on its first clock buffer"
+top-route-12,prf,final,+27.4,-,+7.3,0,0,-,-,"323afe0: latches as sinks of the leaf nearest their bank, banks balanced again on the global routes (1 to 3 buffers a bank), ECO buffers drivers over their capacitance limit; ECO in two rounds, 0 markers; hold buffers 3,267 (5.05%); shift skew 94.0 ps; flat hold -2.8 ps at FF; chains fail on four resized latches; sign-off stopped after lvs (runs/top_route_9.rst)"
