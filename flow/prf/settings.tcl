@@ -111,3 +111,6 @@ set eco_clock_buffer BUFx8_ASAP7_75t_L
 set eco_port_hold_margin 20
 set eco_port_hold_ports {rd*_req_valid rd*_req_addr* rd*_rsp_ready wr*_valid wr*_addr* wr*_data* cmd_valid cmd_data* rsp_ready}
 set eco_port_hold_buffer BUFx2_ASAP7_75t_R
+# setup slack at SS, in ps, that an input keeps after such a buffer (about
+# 30 ps at SS) and the stage's 10 ps setup margin
+set eco_port_setup_room 50

@@ -335,11 +335,15 @@ while 1 {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   # Inputs whose hold slack is under the level's port margin get a delay
-  # buffer at the port, ahead of all their loads.
+  # buffer at the port, ahead of all their loads, where their setup slack
+  # has room for it. Without that test the buffers took the write address
+  # inputs from +24.9 ps of setup at SS to -12.8 ps in two rounds, and the
+  # stage ended at -11.4 ps (runs/top_route_10.rst).
   if {[info exists eco_port_hold_margin] && $round < $eco_rounds} {
     set short_ports {}
     foreach port [get_ports $eco_port_hold_ports] {
-      if {[get_property $port slack_min] < $eco_port_hold_margin} {
+      if {[get_property $port slack_min] < $eco_port_hold_margin
+          && [get_property $port slack_max] > $eco_port_setup_room} {
         lappend short_ports [get_full_name $port]
       }
     }
