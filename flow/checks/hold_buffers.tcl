@@ -18,8 +18,10 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
 
-  # repair_timing -hold names its buffers hold1, hold2 and so on
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  # repair_timing -hold names its buffers hold1, hold2 and so on; the flow's
+  # own delay cells for hold are the scan inputs' (scan_in_delay_K_ROUND, in
+  # stitching) and the functional inputs' (port_hold, in the routed ECO)
+  if {[regexp {(^|/)(hold[0-9]+|port_hold[0-9]*|scan_in_delay_[0-9_]+)$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters [$master getName]
   }
