@@ -52,3 +52,6 @@ top-route-11,prf,final,+17.4,0.0,+8.1,0,0,4828,40699,"rebuilt from the tree with
 top-signoff-11,prf,final (sign-off),+17.4,-,+8.1,0,0,4828,40699,"whole run on top-route-11 with the slew rows of top-route-10 taken out: slack passes in all 72 items; electrical fails on 4 to 6 bank outputs over the views' 40 fF (the ECO's round test left capacitance out), clocks on one leaf at 113.65 ps at TT: SIGNOFF FAIL, 27 passed, recorded"
 top-route-12-try,prf,global_route (stopped),+10.1,-,+11.3,0,-,-,-,"d0a974d: tree balanced on the mean of SS and FF errors; stitching with each bank's latch buffer beside the driver of a tree net read bank 0's latches 146 to 155 ps after the top's mean at every level; global routing crashed in insert_buffer (detailed placer pointOffMacro) on its first clock buffer"
 top-route-12,prf,final,+27.4,-,+7.3,0,0,-,-,"323afe0: latches as sinks of the leaf nearest their bank, banks balanced again on the global routes (1 to 3 buffers a bank), ECO buffers drivers over their capacitance limit; ECO in two rounds, 0 markers; hold buffers 3,267 (5.05%); shift skew 94.0 ps; flat hold -2.8 ps at FF; chains fail on four resized latches; sign-off stopped after lvs (runs/top_route_9.rst)"
+top-route-13-try,prf,stitch (stopped),-,-,-,-,-,-,-,"8db9c71: lockup latches made dont_touch at creation; stitching stopped at once with ODB-0369 on connecting their pins; taken back (7a85213 writes the chain description last instead)"
+top-route-13,prf,final,-11.4,-,+8.6,0,0,4735,39486,"cca9846: rebuilt from stitching; ECO splits clknet_leaf_13 (two clusters) and gives inputs under 20 ps of hold a port buffer (157, 47 and 3 in three rounds), which took wr2_addr[4]'s setup to -11.4 ps; hold buffers 5.60% with the flow's own delay cells; shift skew 69.5 ps; chains and scan shift pass; flat setup -25.0 ps (runs/top_route_10.rst)"
+top-signoff-13,prf,final (sign-off),-10.8,-,+8.6,0,0,4735,39486,"whole run on top-route-13 with prf:electrical and prf:clocks of top-route-11 taken out: clocks, drc and lvs pass; slack fails on wr2_addr[4] at SS, electrical on one bank output 0.02 to 0.43 fF over 40 fF: SIGNOFF FAIL, 27 passed, recorded"

@@ -29,20 +29,20 @@ prf,bench_scan_frame_cycles,228
 prf,bench_test_mode_samples,382
 prf,bench_unchecked_reads,1638
 prf,bench_writes_per_cycle,4
-prf,cell_area_um2,4828.01
+prf,cell_area_um2,4734.62
 prf,core_area_um2,62063.2
 prf,die_area_um2,64763.2
 prf,excepted_endpoints,11955
 prf,exceptions,17
-prf,hold_slack_ns,0.008101
+prf,hold_slack_ns,0.008567
 prf,max_delays_ns,2.85
 prf,multicycles,17
 prf,period_ns,1.25
-prf,power_mw,74.4962
-prf,setup_slack_ns,0.01738
+prf,power_mw,73.8629
+prf,setup_slack_ns,-0.010849
 prf,synth_cells,33179
 prf,timed_endpoints,34085
-prf,wire_length_um,651070
+prf,wire_length_um,629564
 prf_bank,bench_bist_cycles,649
 prf_bank,bench_checked_reads,13234
 prf_bank,bench_cycles,2370
