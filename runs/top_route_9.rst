@@ -1,5 +1,5 @@
 The top with its banks balanced again on the global routes
-=========================================================
+==========================================================
 
 What the top of ``runs/top_route_8.rst`` left open, and what this run
 changed (commits d0a974d and 323afe0, built from the top's placement, which
