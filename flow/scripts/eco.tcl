@@ -92,6 +92,17 @@ proc database_iterm {name {escape 0}} {
   return $iterm
 }
 
+# a net's input pins, its driving pin (or ""), and pin names for insert_buffer
+proc net_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+proc net_driver {net} {
+  return [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+}
+proc pin_names {iterms} {
+  return [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
 # mean location of some pins, in database units
 proc centre {iterms} {
   set x 0
@@ -202,14 +213,14 @@ while 1 {
   if {$round == 1} {
     foreach port $eco_port_clock_nets {
       set net [$block findNet $port]
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set loads [net_loads $net]
       if {[llength $loads] < 2} {
         continue
       }
       # one buffer at the loads' centre, so that the port drives a single pin
       lassign [centre $loads] x y
       insert_buffer -buffer_cell $eco_port_clock_buffer -net $port \
-        -load_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+        -load_pins [pin_names $loads] \
         -location [list [microns $x] [microns $y]] -buffer_name ${port}_buffer -net_name ${port}_buffered
       # insert_buffer can append a number to the names it is given
       set buffered [[lindex $loads 0] getNet]
@@ -240,11 +251,11 @@ while 1 {
     }
     dict for {name sinks} $split_sinks {
       set net [$block findNet $name]
-      set leaf_buffer [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-      if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         error "eco: [llength $sinks] clock pins over the clock slew limit on $name, which no buffer drives"
       }
-      set parent [[lindex [lmap iterm [$leaf_buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+      set parent [[[$driver getInst] findITerm A] getNet]
       set ordered [lsort -command {apply {{a b} {
         expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
       }}} $sinks]
@@ -264,7 +275,7 @@ while 1 {
           $iterm connect $parent
         }
         insert_buffer -buffer_cell $eco_clock_buffer -net [$parent getName] \
-          -load_pins [lmap iterm $cluster {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+          -load_pins [pin_names $cluster] \
           -location [list [microns $x] [microns $y]] -buffer_name clock_split -net_name clock_split_net
         set split [[lindex $cluster 0] getNet]
         if {$split eq $parent} {
@@ -285,19 +296,19 @@ while 1 {
     set net [$block findNet $name]
     set loads [lsort -unique $loads]
     lassign [centre $loads] x y
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set driver [net_driver $net]
     if {$driver ne ""} {
       lassign [$driver getAvgXY] found driver_x driver_y
       set x [expr {($x + $driver_x) / 2}]
       set y [expr {($y + $driver_y) / 2}]
     }
     insert_buffer -buffer_cell $eco_slew_buffer -net $name \
-      -load_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+      -load_pins [pin_names $loads] \
       -location [list [microns $x] [microns $y]] -buffer_name slew_buffer -net_name slew_buffer_net
   }
   dict for {name driver} $cap_nets {
     set net [$block findNet $name]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set loads [net_loads $net]
     if {[llength $loads] == 0} {
       continue
     }
@@ -307,7 +318,7 @@ while 1 {
     set x [expr {$driver_x + ($x - $driver_x) / 4}]
     set y [expr {$driver_y + ($y - $driver_y) / 4}]
     insert_buffer -buffer_cell $eco_slew_buffer -net $name \
-      -load_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+      -load_pins [pin_names $loads] \
       -location [list [microns $x] [microns $y]] -buffer_name cap_buffer -net_name cap_buffer_net
     puts "eco: [[$driver getInst] getName]/[[$driver getMTerm] getName] drives [llength $loads] loads through a buffer"
   }
@@ -348,11 +359,12 @@ while 1 {
       }
     }
     foreach port $short_ports {
-      set net [[$block findBTerm $port] getNet]
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set bterm [$block findBTerm $port]
+      set net [$bterm getNet]
+      set loads [net_loads $net]
+      set pin_box [[lindex [$bterm getBPins] 0] getBBox]
       insert_buffer -buffer_cell $eco_port_hold_buffer -net [$net getName] \
-        -load_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+        -load_pins [pin_names $loads] \
         -location [list [microns [$pin_box xMin]] [microns [$pin_box yMin]]] -buffer_name port_hold -net_name port_hold_net
     }
     puts "eco: [llength $short_ports] inputs under the port hold margin get a delay buffer"

@@ -426,23 +426,11 @@ if {$loops > 0} {
 set lengths [lmap segment $segments {llength $segment}]
 puts "scan stitch: segment lengths $lengths"
 
-
 # the lockup latches' clock arrival against the top's registers' mean
-proc top_register_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_cells -of_objects $pin]
-    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]] && ![string match u_shift_clock_gen* [get_full_name $cell]]} {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
 estimate_parasitics -placement
 if {$scan_banks ne {}} {
-  set mean [top_register_mean]
+  source flow/scripts/bank_clocks.tcl
+  set mean [top_mean_arrival max]
   foreach inst [$block getInsts] {
     if {[string match scan_lockup_* [$inst getName]]} {
       puts [format "scan stitch: %s on %s, %.1f ps from the top's mean register arrival %.1f ps" [$inst getName] \

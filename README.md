@@ -21,13 +21,13 @@ Bank figures are from `signoff run signoff/prf_bank.toml` on the bank built with
 | setup, all modes, SS, 5% OCV | slack at least 0 | bank +79.5 ps (sign-off); top -10.8 ps in func and bist from `wr2_addr[4]`, missed (the ECO's port hold buffers), +39.1 ps in shift, +461.8 ps in capture (sign-off); flat -25.0 ps, missed, the same input | runs/bank_signoff_4.rst; runs/top_route_10.rst |
 | hold at SS and FF | slack at least 0 | bank +4.3 ps at FF (sign-off); top +8.6 ps at FF in every mode (sign-off); flat +4.3 ps at FF in shift and capture, +8.6 ps in func and bist | runs/bank_signoff_4.rst; runs/top_route_10.rst |
 | port budgets (500/680/440 in, 560/440 out, scan 3.2 of 8 ns) | as stated | in the SDC of every mode; sign-off's `sdc` passes at both levels; scan_out keeps 100 ps of the core cycle in func and bist | runs/bank_signoff_4.rst; runs/top_route_10.rst |
-| SLVT share at each level | at most 25% | bank 0.5%, top 1.8% (final) | `flow/checks/slvt_share.sh` |
-| skew within each shift group | at most 100 ps | 69.5 ps worst (group 4 at SS), 48.2 ps at FF; the banks' groups 35.6 ps (final netlists, extracted) | `flow/checks/shift_skew.sh` |
-| hold buffers at each level | under 8% of cell area | bank 4.32%, top 5.60% with the flow's own delay cells for hold (3,590 cells; 5.03% for repair_timing's alone) (final) | `flow/checks/hold_buffers.sh` |
+| SLVT share at each level | at most 25% | bank 0.5%, top 1.8% (final) | `flow/checks/slvt_share.sh`; runs/top_route_10.rst |
+| skew within each shift group | at most 100 ps | 69.5 ps worst (group 4 at SS), 48.2 ps at FF; the banks' groups 35.6 ps (final netlists, extracted) | `flow/checks/shift_skew.sh`; runs/top_route_10.rst |
+| hold buffers at each level | under 8% of cell area | bank 4.32%, top 5.60% with the flow's own delay cells for hold (3,590 cells; 5.03% for repair_timing's alone) (final) | `flow/checks/hold_buffers.sh`; runs/top_route_10.rst |
 | static IR drop, functional workload | bank 0.6%, top 1.8% at 1.0 times power | bank 0.235% (sign-off); top 1.335% (sign-off) | runs/bank_signoff_4.rst; runs/top_route_10.rst |
-| static IR drop, shift workload | bank 0.75%, top 2.25% at 1.25 times power | bank 0.057%, top 0.582% at the bump points (final databases and SPEF, M8 and M9 at the flow's resistances) | `flow/checks/shift_ir.sh` |
-| scan chains | 16, within 5%, lockup latch at each crossing | 16 chains of 1,377 or 1,378 cells (0.07%), 16 DLLx1 crossings (final netlists) | `flow/checks/chains.sh` |
-| scan shift simulation, 16 chains | passes | passes on the final netlists of both levels (4,142 frames, 44,210 scan_out bits, 110,230 cell checks) | `flow/checks/scan_shift.sh` |
+| static IR drop, shift workload | bank 0.75%, top 2.25% at 1.25 times power | bank 0.057%, top 0.582% at the bump points (final databases and SPEF, M8 and M9 at the flow's resistances) | `flow/checks/shift_ir.sh`; runs/top_route_10.rst |
+| scan chains | 16, within 5%, lockup latch at each crossing | 16 chains of 1,377 or 1,378 cells (0.07%), a lockup latch at each of the 16 crossings (12 DLLx1, and 4 DLLx2 on bank 0's chains, as stitching's repairs sized them; the chain description names each) (final netlists) | `flow/checks/chains.sh`; runs/top_route_10.rst |
+| scan shift simulation, 16 chains | passes | passes on the final netlists of both levels (4,142 frames, 44,210 scan_out bits, 110,230 cell checks) | `flow/checks/scan_shift.sh`; runs/top_route_10.rst |
 | BIST on all ten macros | passes on the final netlist | the bank's final netlist passes every bench run, BIST with faults included (gatesim, runs/bank_signoff_4.rst); the top's final netlist passes gatesim | runs/bank_signoff_4.rst; runs/top_route_10.rst |
 | bank cells | about 24,000 planned | 22,482 at synthesis, 25,521 placed | runs/bank_signoff_4.rst |
 | top cells of its own | about 16,000 planned | 32,753 at synthesis of the RTL of cb16f9d (13,872 in the response buffers) and 33,179 of that of 13bde17, 39,486 placed cells in the final database, 112,636 over both levels (sign-off) | runs/top_synthesis.rst; runs/top_route_10.rst |
