@@ -99,3 +99,10 @@ max = 5
 [[goal]]
 figure = "bench_restore_cycles"
 max = 14
+
+# Outline at RTL freeze: the four bank outlines in a row with channels of at
+# most 12 um, the top's band along the north edge and the context macros at
+# the east end, 499.72 x 129.60 um (64,764 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 64800

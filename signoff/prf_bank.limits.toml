@@ -29,3 +29,9 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 8.0
 uncertainty_ns = [0.010, 0.160]
+
+# Outline at RTL freeze: a 3:2 rectangle at 54% starting utilization with the
+# scan flops counted, 103.95 x 70.74 um (7,353 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 7360
