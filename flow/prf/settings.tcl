@@ -47,6 +47,17 @@ set accepted_findings {
 # placement
 set place_density 0.60
 
+# Bank outputs drive the band's long wires against the views' 40 fF limit.
+# On the routed top of runs/top_route_10.rst such nets read up to 2.64 times
+# their placement estimate (bank 2's read data, nine loads, through the
+# router's detours in the band), and 1.9% more at sign-off's FF extraction
+# than at the flow's. A bank output whose estimate times that factor passes
+# the limit less the margin gets a repeater, in fF and percent.
+set bank_output_cap_limit 40.0
+set bank_output_route_factor 2.64
+set cap_margin 5
+set bank_output_repeater BUFx4_ASAP7_75t_R
+
 # scan
 # The shift-clock generator runs on test_clk and is not shifted by its own clocks.
 set scan_excluded {u_shift_clock_gen/*}
@@ -78,6 +89,10 @@ set hold_margin 12
 # stage repairs both on extracted data.
 set route_setup_floor -70
 set route_hold_floor -50
+# Repair on the global routes keeps the ECO's slew margin, in percent, and
+# the capacitance margin above, so that the routed wires' extra load finds
+# little to mend.
+set route_slew_margin 20
 
 # The top's routing reached 38 M5 spacing markers by its fourth iteration
 # and held them through twenty more, 1.5 to 6 minutes each.
@@ -107,10 +122,11 @@ set eco_clock_buffer BUFx8_ASAP7_75t_L
 # both levels' registers, which lay 8.9 ps before the top's own at FF on the
 # top of runs/top_route_9.rst, and read -2.8 ps of hold from wr1_data and
 # rd4_req_valid there, where the flow's worst hold was +7.3 ps. The ECO gives
-# functional inputs under this hold slack a delay buffer at the port, in ps.
+# each register input that a functional input reaches under this hold slack
+# a delay buffer of its own, in ps.
 set eco_port_hold_margin 20
 set eco_port_hold_ports {rd*_req_valid rd*_req_addr* rd*_rsp_ready wr*_valid wr*_addr* wr*_data* cmd_valid cmd_data* rsp_ready}
 set eco_port_hold_buffer BUFx2_ASAP7_75t_R
-# setup slack at SS, in ps, that an input keeps after such a buffer (about
-# 30 ps at SS) and the stage's 10 ps setup margin
+# setup slack, in ps, that such a register input must have for the buffer
+# (about 30 ps at SS) and the stage's 10 ps setup margin
 set eco_port_setup_room 50

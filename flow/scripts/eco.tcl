@@ -103,6 +103,41 @@ proc pin_names {iterms} {
   return [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 
+# Drivers over their capacitance limit on the extraction, by pin name: the
+# bank outputs against the views' limit less the level's margin, and any
+# other pin that the limit check reports. With two scenes loaded that check
+# reported no pin and sta::max_capacitance_violation_count gave 0, while one
+# scene alone read u_bank0/mnt_swap_data[61] at 40.02 fF against its 40 fF
+# (final extraction of runs/top_route_10.rst), so bank outputs are summed here.
+proc capacitance_misses {} {
+  global build
+  set pins {}
+  if {[info exists ::cap_margin]} {
+    set limit [expr {$::bank_output_cap_limit * (1 - $::cap_margin / 100.0) * 1e-15}]
+    foreach pin [get_pins -of_objects [get_cells $::scan_banks] -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      foreach scene [sta::scenes] {
+        if {[sta::Net_capacitance $net $scene max] > $limit} {
+          lappend pins [get_full_name $pin]
+          break
+        }
+      }
+    }
+  }
+  report_check_types -max_capacitance -violators > $build/reports/eco_capacitance.rpt
+  set file [open $build/reports/eco_capacitance.rpt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+
 # mean location of some pins, in database units
 proc centre {iterms} {
   set x 0
@@ -128,7 +163,8 @@ while 1 {
   # runs/top_route_8.rst the second round began with 6 capacitance misses,
   # which the stage did not count after it, and sign-off found 4 to 6 bank
   # outputs over.
-  set cap_misses [sta::max_capacitance_violation_count]
+  set cap_pins [capacitance_misses]
+  set cap_misses [llength $cap_pins]
   if {$round > 1 && !$setup_misses && !$hold_misses && $slew_misses == 0 && $cap_misses == 0} {
     break
   }
@@ -165,25 +201,15 @@ while 1 {
   # wire and the buffer drives the long one.
   set cap_nets [dict create]
   if {$cap_misses > 0} {
-    report_check_types -max_capacitance -violators > $build/reports/eco_capacitance.rpt
-    set file [open $build/reports/eco_capacitance.rpt]
-    set parsed 0
-    foreach line [split [read $file] \n] {
-      if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-        incr parsed
-        if {[string first / $pin_name] < 0} {
-          puts "eco: port $pin_name over the capacitance limit"
-          continue
-        }
-        set iterm [database_iterm $pin_name 1]
-        if {[$iterm isOutputSignal] && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-          dict set cap_nets [[$iterm getNet] getName] $iterm
-        }
+    foreach pin_name $cap_pins {
+      if {[string first / $pin_name] < 0} {
+        puts "eco: port $pin_name over the capacitance limit"
+        continue
       }
-    }
-    close $file
-    if {$parsed == 0} {
-      error "eco: $cap_misses capacitance misses, and no violation read from $build/reports/eco_capacitance.rpt"
+      set iterm [database_iterm $pin_name 1]
+      if {[$iterm isOutputSignal] && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set cap_nets [[$iterm getNet] getName] $iterm
+      }
     }
     # the driver's buffer takes the loads over the slew limit too
     foreach name [dict keys $cap_nets] {
@@ -345,29 +371,41 @@ while 1 {
   if {$setup_misses || $hold_misses} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
-  # Inputs whose hold slack is under the level's port margin get a delay
-  # buffer at the port, ahead of all their loads, where their setup slack
-  # has room for it. Without that test the buffers took the write address
-  # inputs from +24.9 ps of setup at SS to -12.8 ps in two rounds, and the
-  # stage ended at -11.4 ps (runs/top_route_10.rst).
+  # Inputs under the level's port hold margin get a delay buffer at each
+  # register input that is short of it, where that pin's own setup slack has
+  # room for it. A buffer at the port delays every branch: on the top of
+  # runs/top_route_10.rst two of them took wr2_addr[4]'s compare into
+  # g_port[2].waiting to -11.4 ps of setup at SS, and only the address
+  # register had needed the delay.
   if {[info exists eco_port_hold_margin] && $round < $eco_rounds} {
-    set short_ports {}
+    set short_pins [dict create]
     foreach port [get_ports $eco_port_hold_ports] {
-      if {[get_property $port slack_min] < $eco_port_hold_margin
-          && [get_property $port slack_max] > $eco_port_setup_room} {
-        lappend short_ports [get_full_name $port]
+      if {[get_property $port slack_min] >= $eco_port_hold_margin} {
+        continue
+      }
+      foreach path [find_timing_paths -from $port -path_delay min -slack_max $eco_port_hold_margin \
+          -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        dict set short_pins [get_full_name [get_property $path endpoint]] [get_full_name $port]
       }
     }
-    foreach port $short_ports {
-      set bterm [$block findBTerm $port]
-      set net [$bterm getNet]
-      set loads [net_loads $net]
-      set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-      insert_buffer -buffer_cell $eco_port_hold_buffer -net [$net getName] \
-        -load_pins [pin_names $loads] \
-        -location [list [microns [$pin_box xMin]] [microns [$pin_box yMin]]] -buffer_name port_hold -net_name port_hold_net
+    # A path end is freed by the next timing update, so every path is read
+    # before any pin's setup slack.
+    set delayed {}
+    dict for {pin_name port} $short_pins {
+      if {[get_property [get_pins $pin_name] slack_max] > $eco_port_setup_room} {
+        lappend delayed $pin_name
+      } else {
+        puts "eco: $pin_name is short of the port hold margin from $port and has no setup room"
+      }
     }
-    puts "eco: [llength $short_ports] inputs under the port hold margin get a delay buffer"
+    foreach pin_name $delayed {
+      set iterm [database_iterm $pin_name 1]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $eco_port_hold_buffer -net [[$iterm getNet] getName] \
+        -load_pins [pin_names [list $iterm]] \
+        -location [list [microns $x] [microns $y]] -buffer_name port_hold -net_name port_hold_net
+    }
+    puts "eco: [llength $delayed] of [dict size $short_pins] register inputs under the port hold margin get a delay buffer"
   }
   set_dont_use_cells
 
@@ -459,7 +497,7 @@ while 1 {
   set setup_misses [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
   set hold_misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0}]
   if {$round < $eco_rounds && ($setup_misses || $hold_misses || [sta::max_slew_violation_count] > 0
-      || [sta::max_capacitance_violation_count] > 0)} {
+      || [llength [capacitance_misses]] > 0)} {
     eco_status more
     exit
   }

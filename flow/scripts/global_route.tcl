@@ -61,7 +61,11 @@ if {$scan_banks ne {}} {
 # The incremental router prints no congestion table, and a full route takes
 # under a minute here, so the repaired placement is routed again in full.
 if {$overflow == 0} {
-  repair_design
+  if {[info exists cap_margin]} {
+    repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+  } else {
+    repair_design
+  }
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use_cells
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
