@@ -38,9 +38,25 @@ name = ["scan_frame"]
 modes = ["func", "bist"]
 output_ns = [0.0, 0.640]
 
+[vars]
+peak = "checkpoint"
+
+# Power and IR drop are judged on a peak window of the workload run, not on its
+# whole length. The window with a checkpoint every 16 cycles and no restore
+# gives the block its highest power. The two windows with restores run with
+# -D peak=background or -D peak=foreground (runs/power_peak.rst).
+#
+# The Liberty view of fakeram7_64x256 gives a context macro 2.28 mW at TT, from
+# its clock pin and leakage alone. Each is raised to the specification's 3.5 mW
+# for a macro accessed every cycle, although the peak parks no context.
+#
 # Bumps on a 50 um pitch, alternating VDD and VSS, stand where each net's M9
 # stripes cross its bump-pitch M8 stripes: 20 VDD and 30 VSS over the block.
 [power]
+workload = "test=workload"
+from_ns = "peak_${peak}_start_ns"
+to_ns = "peak_${peak}_end_ns"
+macro_mw.fakeram7_64x256 = 1.22
 sources.VDD = [
   ["M9", 39.66, 39.66], ["M9", 89.66, 39.66], ["M9", 139.66, 39.66], ["M9", 189.66, 39.66], ["M9", 239.66, 39.66],
   ["M9", 289.66, 39.66], ["M9", 339.66, 39.66], ["M9", 389.66, 39.66], ["M9", 439.66, 39.66], ["M9", 489.66, 39.66],

@@ -41,6 +41,17 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+[vars]
+peak = "checkpoint"
+
+# The top's peak window, in signoff/prf.toml, with u_bank0's activity alone.
+# Liberty gives each fakeregfile_64x64 4.43 mW at TT from its two clock pins,
+# above the specification's 2.0 mW, so no macro power is added.
+[power]
+workload = "test=workload"
+from_ns = "peak_${peak}_start_ns"
+to_ns = "peak_${peak}_end_ns"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]

@@ -6,6 +6,7 @@ module prf_tb;
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_PATTERN = 1;
   localparam int TRAFFIC_RANDOM = 2;
+  localparam int TRAFFIC_PEAK = 3;
 
   localparam int COMMANDS_NONE = 0;
   localparam int COMMANDS_PEAK = 1;
@@ -13,6 +14,8 @@ module prf_tb;
 
   localparam int ERROR_LIMIT = 20;
   localparam int WRITE_MEMORY = 32;
+  localparam int CHECKPOINT_INTERVAL = 16;
+  localparam int RECENT_CYCLES = 4;
 
   // run settings
   real period_ns;
@@ -201,7 +204,8 @@ module prf_tb;
   int rsp_ready_percent;
   bit pattern_reads;
   int unsigned pattern_step;
-  int unsigned last_checkpoint_issue;
+  int unsigned checkpoint_accept_cycle;
+  bit peak_restores;
   logic [6:0] hot_registers [8];
 
   // cycle state
@@ -244,6 +248,8 @@ module prf_tb;
   int unsigned write_waits;
   int unsigned commands_accepted;
   int unsigned checkpoints_accepted;
+  int unsigned checkpoint_first;
+  int unsigned checkpoint_gap_max;
   int unsigned restores_accepted;
   int unsigned checked_reads;
   int unsigned unchecked_reads;
@@ -257,6 +263,7 @@ module prf_tb;
   int unsigned write_accept_cycle [4];
   int unsigned write_grant_cycle [4];
   bit write_grant_watch [4];
+  logic [6:0] write_accept_address [4];
   int unsigned command_accept_cycle;
   int unsigned command_presented_cycle;
   int unsigned responses_taken;
@@ -392,6 +399,8 @@ module prf_tb;
     write_waits = 0;
     commands_accepted = 0;
     checkpoints_accepted = 0;
+    checkpoint_first = 0;
+    checkpoint_gap_max = 0;
     restores_accepted = 0;
     latency_max = 0;
     latency_min = '1;
@@ -437,7 +446,8 @@ module prf_tb;
     if (rng == 0)
       rng = 64'd1;
     pattern_step = 0;
-    last_checkpoint_issue = 0;
+    checkpoint_accept_cycle = 0;
+    peak_restores = 0;
     hold_active = 0;
     hold_from = 0;
     read_held = '0;
@@ -460,6 +470,7 @@ module prf_tb;
       write_accept_cycle[p] = 0;
       write_grant_cycle[p] = 0;
       write_grant_watch[p] = 0;
+      write_accept_address[p] = '0;
     end
     hot_registers[0] = 7'h00;
     hot_registers[1] = 7'h05;
@@ -555,10 +566,8 @@ module prf_tb;
   function automatic logic [31:0] peak_command();
     int thread = below(2);
     int slot = below(8);
-    if (cycle - last_checkpoint_issue >= 16 || !model.any_slot_valid()) begin
-      last_checkpoint_issue = cycle;
+    if (!peak_restores || cycle >= checkpoint_accept_cycle + CHECKPOINT_INTERVAL || !model.any_slot_valid())
       return command_for(OP_CHECKPOINT, thread, 0, 0);
-    end
     for (int i = 0; i < 16; i++) begin
       if (model.slot_valid[thread][slot])
         break;
@@ -567,6 +576,76 @@ module prf_tb;
         slot = (slot + 1) % 8;
     end
     return command_for(OP_RESTORE, thread, slot, 0);
+  endfunction
+
+  // peak traffic
+  // A peak read avoids registers with a write in flight, and a peak write registers with a read in
+  // flight, so that no request waits on the scoreboard and the ports stay in step.
+  function automatic bit in_flight(logic [6:0] address, bit for_write);
+    if (for_write) begin
+      for (int p = 0; p < 8; p++) begin
+        if (read_queue[p].size() != 0 && read_queue[p][0] == address)
+          return 1;
+        foreach (read_expect[p][i])
+          if (read_expect[p][i].address == address && read_expect[p][i].accepted + RECENT_CYCLES > cycle)
+            return 1;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++)
+        if ((write_queue[p].size() != 0 && write_queue[p][0][70:64] == address) ||
+            (write_grant_watch[p] && write_accept_address[p] == address))
+          return 1;
+      foreach (recent_writes[i])
+        if (recent_writes[i].address == address && recent_writes[i].accepted + RECENT_CYCLES > cycle)
+          return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [6:0] peak_address(int bank, bit for_write);
+    logic [6:0] address;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      address = make_address(below(2), below(16), bank);
+      if (!in_flight(address, for_write))
+        break;
+    end
+    return address;
+  endfunction
+
+  function automatic int open_bank(ref int room [4]);
+    int first = below(4);
+    int bank;
+    for (int b = 0; b < 4; b++) begin
+      bank = (first + b) % 4;
+      if (room[bank] > 0) begin
+        room[bank]--;
+        return bank;
+      end
+    end
+    return first;
+  endfunction
+
+  // two reads and one write for every bank in every cycle, counting the requests still waiting
+  function automatic void peak_traffic();
+    int read_room [4];
+    int write_room [4];
+    for (int b = 0; b < 4; b++) begin
+      read_room[b] = 2;
+      write_room[b] = 1;
+    end
+    for (int p = 0; p < 8; p++)
+      if (read_queue[p].size() != 0)
+        read_room[read_queue[p][0][1:0]]--;
+    for (int p = 0; p < 4; p++)
+      if (write_queue[p].size() != 0)
+        write_room[write_queue[p][0][65:64]]--;
+
+    for (int p = 0; p < 4; p++)
+      if (write_queue[p].size() == 0)
+        write_queue[p].push_back({peak_address(open_bank(write_room), 1), random64()});
+    for (int p = 0; p < 8; p++)
+      if (read_queue[p].size() == 0)
+        read_queue[p].push_back(peak_address(open_bank(read_room), 0));
   endfunction
 
   function automatic void generate_traffic();
@@ -595,10 +674,12 @@ module prf_tb;
       for (int p = 0; p < 4; p++)
         if (write_queue[p].size() == 0 && below(100) < write_percent[p])
           write_queue[p].push_back({random_address(write_bank[p], 1), random64()});
-    end
+    end else if (traffic == TRAFFIC_PEAK)
+      peak_traffic();
 
     if (command_queue.size() == 0) begin
-      if (command_source == COMMANDS_PEAK && command_expect.size() == 0)
+      if (command_source == COMMANDS_PEAK && command_expect.size() == 0 &&
+          (peak_restores || cycle >= checkpoint_accept_cycle + CHECKPOINT_INTERVAL))
         command_queue.push_back(peak_command());
       else if (command_source == COMMANDS_RANDOM && below(100) < command_percent)
         command_queue.push_back(random_command());
@@ -855,8 +936,14 @@ module prf_tb;
       command_accept_cycle = cycle;
       commands_accepted++;
       opcode = cmd_data[31:28];
-      if (opcode == OP_CHECKPOINT)
+      if (opcode == OP_CHECKPOINT) begin
+        if (checkpoints_accepted == 0)
+          checkpoint_first = cycle;
+        else if (cycle - checkpoint_accept_cycle > checkpoint_gap_max)
+          checkpoint_gap_max = cycle - checkpoint_accept_cycle;
+        checkpoint_accept_cycle = cycle;
         checkpoints_accepted++;
+      end
       if (opcode == OP_RESTORE)
         restores_accepted++;
 
@@ -917,6 +1004,7 @@ module prf_tb;
         recent_writes.push_back({cycle, wr_addr[p]});
         void'(write_queue[p].pop_front());
         write_accept_cycle[p] = cycle;
+        write_accept_address[p] = wr_addr[p];
         write_grant_watch[p] = 1;
         writes_accepted++;
       end
@@ -1107,30 +1195,35 @@ module prf_tb;
   endtask
 
   // workload: even spread, then the functional peak
-  task automatic peak_phase(string name, bit foreground, int length);
+  task automatic peak_phase(string name, bit foreground, bit restores, int length);
     logic [31:0] response;
     real start_ns;
     int unsigned start;
+    real interval;
     run_command(command_for(OP_CONFIG, 0, 0, foreground), response);
-    traffic = TRAFFIC_RANDOM;
-    for (int p = 0; p < 8; p++)
-      read_percent[p] = 100;
-    for (int p = 0; p < 4; p++)
-      write_percent[p] = 100;
+    traffic = TRAFFIC_PEAK;
     clear_stats();
     start = cycle;
     start_ns = $realtime;
-    last_checkpoint_issue = cycle;
+    checkpoint_accept_cycle = cycle - CHECKPOINT_INTERVAL;
+    peak_restores = restores;
     command_source = COMMANDS_PEAK;
     ticks(length);
+    interval = checkpoints_accepted > 1 ? real'(checkpoint_accept_cycle - checkpoint_first) / real'(checkpoints_accepted - 1) : 0.0;
     $display("FIGURE peak_%s_start_ns %0.1f", name, start_ns);
     $display("FIGURE peak_%s_end_ns %0.1f", name, $realtime);
     print_rate({"peak_", name, "_reads_per_cycle"}, reads_accepted, cycle - start);
     print_rate({"peak_", name, "_writes_per_cycle"}, writes_accepted, cycle - start);
     $display("FIGURE peak_%s_checkpoints %0d", name, checkpoints_accepted);
     $display("FIGURE peak_%s_restores %0d", name, restores_accepted);
-    if (checkpoints_accepted == 0 || restores_accepted == 0)
+    $display("FIGURE peak_%s_checkpoint_interval_cycles %0.1f", name, interval);
+    $display("FIGURE peak_%s_checkpoint_interval_max_cycles %0d", name, checkpoint_gap_max);
+    if (restores && (checkpoints_accepted == 0 || restores_accepted == 0))
       fail($sformatf("peak %s: %0d checkpoints and %0d restores", name, checkpoints_accepted, restores_accepted));
+    if (!restores && (checkpoints_accepted < 2 || restores_accepted != 0 || checkpoint_gap_max > CHECKPOINT_INTERVAL))
+      fail($sformatf("peak %s: %0d checkpoints up to %0d cycles apart and %0d restores, expected one every %0d cycles",
+                     name, checkpoints_accepted, checkpoint_gap_max, restores_accepted, CHECKPOINT_INTERVAL));
+    peak_restores = 0;
     stop_traffic({"peak ", name});
   endtask
 
@@ -1152,8 +1245,9 @@ module prf_tb;
       fail($sformatf("even spread: %0d read and %0d write requests waited", read_waits, write_waits));
     stop_traffic("even spread");
 
-    peak_phase("background", 0, 600);
-    peak_phase("foreground", 1, 600);
+    peak_phase("background", 0, 1, 600);
+    peak_phase("foreground", 1, 1, 600);
+    peak_phase("checkpoint", 0, 0, 600);
     read_all();
   endtask
 
