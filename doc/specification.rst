@@ -10,14 +10,14 @@ Levels and names
 
 The bank is hardened once and placed four times under the top level. It is instantiated with no parameter override, so the four copies are identical and no bank knows its index.
 
-==============  ============  ==========================  ================================  =================
+==============  ============  ==========================  ================================  ========================================
 level           module        instances                   limits file                       planned cells
-==============  ============  ==========================  ================================  =================
-top             ``prf``       one                         ``signoff/prf.limits.toml``       16,000 of its own
+==============  ============  ==========================  ================================  ========================================
+top             ``prf``       one                         ``signoff/prf.limits.toml``       about 33,000 of its own at synthesis
 bank partition  ``prf_bank``  ``u_bank0`` to ``u_bank3``  ``signoff/prf_bank.limits.toml``  24,000 each
-==============  ============  ==========================  ================================  =================
+==============  ============  ==========================  ================================  ========================================
 
-The block has about 112,000 cells and ten macros in all.
+The block is planned at about 140,000 placed cells over both levels, and it has ten macros in all. The section Cell budget derives the top's figure from its units and the block's from the placed levels.
 
 =======================  =============================================  ======================================================================================================================================
 module                   instances                                      contents
@@ -36,6 +36,52 @@ module                   instances                                      contents
 =======================  =============================================  ======================================================================================================================================
 
 Standard cells and macros that the RTL instantiates sit behind wrappers: ``prf_clock_gate`` (``ICGx1``), ``prf_clock_mux`` (``AO22x2``), ``prf_sync``, ``prf_ckpt_ram`` (``fakeregfile_64x64``) and ``prf_ctx_ram`` (``fakeram7_64x256``). The behavioural models of both macros are the project's own, in ``models/``, because the kit's are wrong or missing.
+
+Cell budget
+-----------
+
+The top's own cells are planned from its synthesis with the bank as a black box, as ``runs/top_synthesis.rst`` describes it. The figures are those of the RTL of commit 13bde17, synthesized for the build of ``runs/top_route_10.rst``. Yosys keeps the hierarchy and reports every instance on its own in ``build/prf/synth_stat.txt``, so each row below adds up the instances of its module. The four banks and the two context macros are not counted.
+
+=============================================  =======================  =========  ==================  ======
+unit                                           module                   instances  cells at synthesis  share
+=============================================  =======================  =========  ==================  ======
+response buffers                               ``prf_rsp_buffer``       8          13,872              41.8%
+port registers and read crossbar               ``prf_read_path``        1          9,058               27.3%
+swap engine                                    ``prf_swap_engine``      1          4,103               12.4%
+scoreboard, write arbiters and write crossbar  ``prf_write_path``       1          3,303               10.0%
+bank read arbiters                             ``prf_read_arbiter``     4          1,080               3.3%
+command unit                                   ``prf_cmd_unit``         1          739                 2.2%
+input gating, bank resets, ready register      ``prf``                  1          466                 1.4%
+checkpoint table                               ``prf_ckpt_table``       1          280                 0.8%
+BIST controller                                ``prf_bist_ctrl``        1          183                 0.6%
+shift-clock generator                          ``prf_shift_clock_gen``  1          81                  0.2%
+clock multiplexers                             ``prf_clock_mux``        5          10                  0.03%
+core reset synchronizer                        ``prf_sync``             1          4                   0.01%
+total                                                                              33,179              100%
+=============================================  =======================  =========  ==================  ======
+
+Each response buffer has 1,734 cells and each read arbiter 270. The checkpoint table is counted apart from the command unit that holds it. The generator's row holds its own 72 cells, its five ``prf_clock_gate`` gates and its ``test_rst_n`` synchronizer. The row of ``prf`` is the logic outside the submodules, which is mostly the 394 AND gates that hold the functional inputs at 0 in test mode.
+
+The response buffers take two fifths of the top. Each holds the output register and four entries of 64 bits, 328 flops with its pointers and fill count. Most of the read path is the read data crossbar, which selects the 64 bits of each port from the eight bank read ports. The counts include the buffers that abc inserts.
+
+The first synthesis, of the RTL of commit cb16f9d, gave 32,753 cells counted with the four banks and the two context macros (``runs/top_synthesis.rst``), which is 32,747 of the top's own. The RTL of commit 13bde17 adds the gating of the functional inputs, and its synthesis has 432 cells more.
+
+From synthesis to placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's RTL is the same at commits cb16f9d and 13bde17. Its count at synthesis leaves out its two checkpoint macros, which ``runs/bank_cell_count.rst`` counts with it. The table gives both levels at synthesis, with the buffers and ties of synthesis aside as the sign-off counts them, and placed in the final database. The top's figures come from the build and sign-off of ``runs/top_route_10.rst`` and the bank's from ``runs/bank_signoff_4.rst``.
+
+==========================  ============  ======================  =======
+level                       at synthesis  buffers and ties aside  placed
+==========================  ============  ======================  =======
+top, ``prf``                33,179        29,596                  39,486
+bank, ``prf_bank``, each    22,482        20,760                  25,521
+block, top and four banks   123,107       112,636                 141,570
+==========================  ============  ======================  =======
+
+The flow removes the buffers of synthesis before global placement, and the later steps add more cells than it removed. Scan stitching adds the lockup latches, the clock tree adds its buffers, the repair of slew, capacitance and setup adds buffers on long nets, and the repair of hold adds delay cells. The top grows by 6,307 cells (19%) from synthesis to placement, and each bank by 3,039 (13.5%). Counted without the buffers and ties of synthesis, the top gains 9,890 cells in the later steps. Of these, 3,590 are the flow's delay cells for hold (3,267 from ``repair_timing``, 116 on the scan inputs and 207 port hold buffers), and the other 6,300 are the clock tree, the 16 lockup latches and the buffers of the other repairs. Each bank gains 4,761 cells in the same way.
+
+The block is therefore planned at about 140,000 placed cells, close to the total that the recorded build placed. The sign-off of ``runs/top_route_10.rst`` reports 112,636 cells over both levels, which is the count at synthesis with buffers and ties aside, not a placed count.
 
 Register organization
 ---------------------
@@ -392,7 +438,7 @@ M6     0.064       920                80%                   736
 total              3,674                                    2,100
 =====  ==========  =================  ====================  ======
 
-M2 is counted at a quarter because it carries the rails and most cell connections, and M4 and M6 at 80% for the power stripes, via stacks and detours. The estimated demand takes 58% of the usable tracks. The band's height was set for about 60%, which is 1,228 / (0.6 x 35.7 tracks an um), or 57.4 um, and rounded up to give the block a height of 131 um. The top's cells (about 2,700 um2, estimate) fill about a tenth of the band, which is therefore sized by wiring. The global route of the top is the check of this estimate.
+M2 is counted at a quarter because it carries the rails and most cell connections, and M4 and M6 at 80% for the power stripes, via stacks and detours. The estimated demand takes 58% of the usable tracks. The band's height was set for about 60%, which is 1,228 / (0.6 x 35.7 tracks an um), or 57.4 um, and rounded up to give the block a height of 131 um. The top's placed cells take 4,734.6 um2 in the build of ``runs/top_route_10.rst``, about a sixth of the band, which is therefore sized by wiring. The global route of the top is the check of this estimate.
 
 Power grid and IR drop
 ----------------------
@@ -421,7 +467,30 @@ bank   0.75%            0.6%            4.2 mV
 top    2.25%            1.8%            12.6 mV
 =====  ===============  ==============  ====================================
 
-The top's share covers the path from the bumps to the bank pins and the top's own cells. The functional peak is the workload of the testbench (every port requesting every cycle, a checkpoint every 16 cycles, restores back to back), run with each restore priority, and the higher power sets the IR figures. The shift workload is analysed by the project's own script at 1.25 times its power against the same shares. Macro power for IR is 2.0 mW for each ``fakeregfile_64x64`` and 3.5 mW for each ``fakeram7_64x256`` when accessed every cycle, and 0.1 mW when idle.
+The top's share covers the path from the bumps to the bank pins and the top's own cells. Power and the functional IR figures come from the functional peak below. The shift workload is analysed by the project's own script at 1.25 times its power against the same shares. Macro power for IR is 2.0 mW for each ``fakeregfile_64x64`` and 3.5 mW for each ``fakeram7_64x256`` when accessed every cycle, and 0.1 mW when idle.
+
+Functional peak
+~~~~~~~~~~~~~~~
+
+The functional peak has every read and write port requesting in every cycle with random data, the requests spread so that each bank takes two reads and one write a cycle, a checkpoint every 16 cycles and restores streaming in all banks. The block cannot run all of it at once.
+
+The command unit executes one command at a time, and a checkpoint's spill holds ``cmd_ready`` low for every command until the spill has written its slot. A checkpoint therefore holds the command channel for 14 cycles from its acceptance, and a foreground restore holds it for another 15, so with a restore after every checkpoint the checkpoints come every 29 cycles. In background priority a restore against a write on every bank in every cycle waits 16 cycles for each of its eight words, as the section Restore gives, and the checkpoints come every 151 cycles. A checkpoint every 16 cycles is reached only without restores, since the spill alone keeps checkpoints 14 cycles apart.
+
+Every checkpoint is a barrier for the reads and writes of both threads, and the requests accepted in its cycle wait two cycles before they are granted, so each port loses two cycles in every checkpoint. A foreground restore also holds ``wrN_ready`` low for 13 cycles. The ports' rates in the peak are therefore below one request a cycle.
+
+The workload run of the testbench holds three peak windows of 600 cycles (750 ns) and prints the start and end of each (``peak_NAME_start_ns``, ``peak_NAME_end_ns``), its rates and its mean checkpoint interval.
+
+==============  ==================================================  =============  ==============  ===================
+window          commands                                            reads a cycle  writes a cycle  checkpoint interval
+==============  ==================================================  =============  ==============  ===================
+``background``  checkpoint and restore alternating, background      7.9            3.7             151 cycles
+``foreground``  checkpoint and restore alternating, foreground      7.45           1.95            29 cycles
+``checkpoint``  a checkpoint every 16 cycles, no restore            7.0            3.5             16 cycles
+==============  ==================================================  =============  ==============  ===================
+
+Both levels are signed off on the window with the highest power of the block, which is ``checkpoint``. The two windows with restores are analysed as well, at both levels, and recorded with it in ``runs/power_peak.rst``.
+
+Each ``fakeregfile_64x64`` draws 4.4 mW in the analysis, the energy that its Liberty view gives its two clock pins in every cycle, whether or not it is accessed. The Liberty view of ``fakeram7_64x256`` gives 2.28 mW, from its clock pin and leakage alone, so ``signoff/prf.toml`` adds 1.22 mW to each context macro and counts it at 3.5 mW, as if it were accessed in every cycle, although the peak parks no context. At the top each bank counts with the power of its own sign-off run.
 
 Timing budgets
 --------------
