@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Eight scripts in ``flow/checks/`` measure targets that ``signoff`` does not. Each is run from the repository root, prints its figures and a verdict line (``NAME: PASS`` or ``NAME: FAIL`` with the figure), and exits with a non-zero status on failure. A missing input, a tool error or an output that cannot be parsed is a failure too. Work files are written to ``build/checks/``, and every script except ``reset_xsim``, ``hold_buffers`` and ``chains``, which writes none, takes another folder from ``OUT``.
+Nine scripts in ``flow/checks/`` measure targets that ``signoff`` does not. Each is run from the repository root, prints its figures and a verdict line (``NAME: PASS`` or ``NAME: FAIL`` with the figure), and exits with a non-zero status on failure. A missing input, a tool error or an output that cannot be parsed is a failure too. Work files are written to ``build/checks/``, and every script except ``reset_xsim``, ``hold_buffers`` and ``chains``, which writes none, takes another folder from ``OUT``.
 
 ==============  ====================================================================  ==========================================================================
 check           command                                                               limit
@@ -15,7 +15,10 @@ shift_ir        ``flow/checks/shift_ir.sh BANK_ODB BANK_SPEF [TOP_ODB TOP_SPEF]`
                                                                                       top 2.25% of the supply
 chains          ``flow/checks/chains.sh TOP_V BANK_V [CHAINS_TOP CHAINS_BANK]``       16 chains holding every storage cell once, within 5% of each other, with a
                                                                                       lockup latch at every crossing of groups
-scan_shift      ``flow/checks/scan_shift.sh TOP_V BANK_V [CHAINS_TOP CHAINS_BANK]``   every bit loaded, captured and unloaded as expected through all 16 chains
+scan_shift      ``flow/checks/scan_shift.sh TOP_V BANK_V [CHAINS_TOP CHAINS_BANK]``   every bit loaded, captured and unloaded as expected through all 16 chains,
+                                                                                      with ``SCAN_EN=random`` also while ``scan_en`` changes within frames
+bist_netlist    ``flow/checks/bist_netlist.sh TOP_V BANK_V``                          March C- passes on all ten macros of the final netlists, and planted read
+                                                                                      faults fail exactly the macros that hold them
 ==============  ====================================================================  ==========================================================================
 
 Reset four-state simulation
@@ -336,6 +339,8 @@ unload and load      as load, while each chain unloads its captured bits
 
 Capture and unload are repeated ``CAPTURES`` times. Every change of ``scan_en`` comes at a random point between 0.25 and 7.65 ns after the frame's ``test_clk`` edge, which goes beyond the tester's window of 3.2 ns on purpose, because the generator must ignore ``scan_en`` until the next frame start.
 
+With ``SCAN_EN=random`` (``make scan-shift-random``) the bench adds up to two pairs of extra changes of ``scan_en`` to every frame, at random points of the same window. The last change of a frame always leaves the level that the plan needs at the next frame start, so the pin toggles while the groups pulse and shortly before the sample. In one steady shift frame in 200, up to ten times the number of loads in the run, the plan also holds ``scan_en`` low for a single sample. Such a pause gives two blank frames and no capture, and the shift run then goes on from bank 0. The bench still predicts every frame from its own samples at the frame starts, so the checks below are the same, and they pass only if the generator ignores the pin between samples and every scan cell and clock gate takes the internal scan enable. A run without a pause or without a change beyond the plan fails.
+
 ===========  ===============================================================================================================
 check        passes when
 ===========  ===============================================================================================================
@@ -353,8 +358,10 @@ setting         default                       use
 ``SEED``        1                             scan bits, inputs and ``scan_en`` offsets
 ``CAPTURES``    2                             capture frames, each followed by an unload
 ``SEQ_MODELS``  ``liberty``                   ``kit`` for the kit's sequential models
+``SCAN_EN``     ``planned``                   ``random`` for changes within every frame
 ``TIME_LIMIT``  900                           seconds before the simulation is stopped
-``OUT``         ``build/checks/scan_shift``   work folder
+``OUT``         ``build/checks/scan_shift``   work folder, ``scan_shift_random`` with
+                                              ``SCAN_EN=random``
 ==============  ============================  ============================================
 
 The script fails on any wrong cell, capture, ``scan_out`` bit or pulse, on an unknown captured bit, on fewer loads or unloaded bits than planned, on a netlist that the tracer cannot follow through all 16 chains, and on a simulation that does not finish in time. The simulation has ideal clocks and no wire or cell delay other than the 50 ps, so it shows the wiring and pulse order of the chains but not their hold margins. A missing lockup latch, for example, still shifts correctly here and is found by the structure check.
@@ -393,3 +400,82 @@ On the copy with chain 5 reversed, without the description files (with them the 
     scan_shift: errors by chain: 5 (1504)
     scan_shift: run time 401 s (15 s to trace and compile)
     scan_shift: FAIL 370 wrong cells after load, 0 wrong captures, 1134 scan_out mismatches, 0 pulse errors
+
+With ``SCAN_EN=random``, on the final netlists of ``runs/top_route_10.rst``, with both description files, the check passes in 434 s with one thread. ``TOP`` and ``BANK`` stand for the folders of the two levels' final data::
+
+    SCAN_EN=random flow/checks/scan_shift.sh TOP/final.v BANK/final.v TOP/scan_chains.txt BANK/scan_chains.txt
+
+    scan_shift: frames 4180 (4134 shift, 2 capture, 44 blank), seed 1
+    scan_shift: scan_en changed 8362 times in 2766 frames, 0.25 to 7.65 ns into the frame
+    scan_shift: scan_en changes in test_clk cycles 0 to 4 of the frame: 1530 1798 1785 1832 1417
+    scan_shift: shift runs paused 19 times by one low sample of scan_en
+    scan_shift: cells checked after 3 loads 66138, wrong 0
+    scan_shift: capture checked 44092 cells (15612 clocked, 28480 held), wrong 0, unknown 0
+    scan_shift: scan_out bits checked 44658, of them captured bits 44092 of 44092, mismatches 0
+    scan_shift: frames with wrong group pulses 0
+    scan_shift: run time 434 s (36 s to trace and compile)
+    scan_shift: PASS 16 chains, 4180 frames, 44658 scan_out bits and 110230 cells checked, 8362 changes of scan_en
+
+``tests/cases/scan_en_bypass.py`` writes a copy of the top's netlist in which the ``scan_en`` pin of ``u_bank1`` hangs on the block's ``scan_en`` input instead of the internal scan enable. The structure check still passes on it, because it follows the chains and not the enable. The simulation fails in both modes, and every error lies in chains 4 to 7, the chains that leave through ``u_bank1``. In the planned mode, the pin is already low in the last shift frame before each capture, which the bank takes as a capture::
+
+    python3 tests/cases/scan_en_bypass.py TOP/final.v top_scan_en_bypass.v
+    SCAN_EN=random flow/checks/scan_shift.sh top_scan_en_bypass.v BANK/final.v TOP/scan_chains.txt BANK/scan_chains.txt
+
+    scan_shift: cells checked after 3 loads 66138, wrong 12927
+    scan_shift: capture checked 44092 cells (21884 clocked, 22208 held), wrong 4865, unknown 8273
+    scan_shift: errors by chain: 4 (5153) 5 (5101) 6 (5142) 7 (5075)
+    scan_shift: FAIL 12927 wrong cells after load, 4865 wrong captures, 2679 scan_out mismatches, 0 pulse errors
+
+Netlist BIST simulation
+-----------------------
+
+Sign-off's gate simulation of ``prf`` reads the banks' RTL in place of their netlists. This script runs March C- on the final netlists of both levels at once, the top's netlist with the bank's netlist under each of the four ``prf_bank`` instances and the models in ``models/`` under the ten macros. The bench is the project's own, ``tb/prf_tb.sv`` with ``tb/prf_model.sv`` and ``+test=bist``, so the run also goes through the checkpoints, restores and swaps that come before the test, and checks every read. ``flow/checks/bist_netlist_monitor.sv`` is bound into the bench. It reports the answer to each BIST start, the status read that follows the test, and the number of ``clk`` cycles in which ``test_mode``, ``scan_en`` or ``scan_in`` was not low.
+
+Icarus cannot parse the bench, so Verilator builds it, with the flags of sign-off's gate simulation and 3 jobs. The cells are the kit's Verilog models of the combinational cells, copied for all three threshold flavours without their timing sections, and the sequential models of ``flow/checks/scan_shift_models.v``. Their 50 ps output delay is taken out in the copy. Verilator turned each delayed assignment into a timed process and wrote 253 MB of C++ that took 11 minutes to build, against 82 MB and under 3 minutes without it. Sign-off's gate simulation also runs its flops without delay under Verilator, whose scheduling lets the clocks of a time step settle before any flop takes its new value. Fillers, taps and decaps are left out of the copies of the netlists, together some 861,000 instances without pins.
+
+The bench runs twice from each start, without faults and with the ``+ram_fault`` list of the ``+test=bist`` run in ``designs/prf.json``. The starts are all ones and the random fills of seeds 1 and 2, which set every flop, latch and macro word.
+
+=============  ========================================================================================================
+check          passes when
+=============  ========================================================================================================
+response       BIST start is answered with status OK 649 cycles after its acceptance, with the fail bits as data
+status         the status read after the test shows done and not busy, fail bits for exactly the macros that the fault list names (none without faults) and pass bits for all others
+bench          the bench ends with ``BENCH PASS``, its own checks of the BIST timing, the status words and every read included
+scan inputs    ``test_mode``, ``scan_en`` and ``scan_in`` are low in every ``clk`` cycle
+=============  ========================================================================================================
+
+Macro m is numbered as in the status word of the Interface document, so ``u_bank0.u_ckpt_ram0`` is bit 0 and ``u_ctx_ram1`` bit 9.
+
+===============  ===============================  ============================================================
+setting          default                          use
+===============  ===============================  ============================================================
+``FAULTS``       from ``designs/prf.json``        ``+ram_fault`` list of the faulty runs
+``STARTS``       ``ones 1 2``                     ``ones``, or seeds of random starts
+``JOBS``         3                                build jobs
+``BUILD_LIMIT``  1800                             seconds before the build is stopped
+``TIME_LIMIT``   120                              seconds before a run is stopped
+``OUT``          ``build/checks/bist_netlist``    work folder
+===============  ===============================  ============================================================
+
+The script fails on a netlist that does not define ``prf`` or ``prf_bank`` with its four banks or its two macros, on a build error or time-out, on a run that crashes, stops or prints no BIST response, status read or scan input count, and on any check above.
+
+On the final netlists of ``runs/top_route_10.rst``, the check passes in 131 s, 128 s of them to prepare and build, and each run takes 0.4 s. Earlier builds on the same netlists took 155 to 174 s while other work ran on the machine, and Debian's Verilator 5.032 built the bench in 235 s with the same verdict::
+
+    make bist-netlist TOP=TOP BANK=BANK
+
+    bist_netlist: netlists: 39486 cells in the top, 4 x 25521 in the banks, 10 macros, 861184 physical cells left out
+    bist_netlist: built in 128 s with 3 jobs, Verilator 5.046 2026-02-28 rev conda-forge build 0
+    bist_netlist: faults none, start ones: response 80000000 after 649 cycles, status 3ff400 (failed none), BENCH PASS, 0.4 s
+    bist_netlist: faults u_ctx_ram1:0:255:1,u_bank0.u_ckpt_ram0:37:42:0, start 1: response 80000201 after 649 cycles, status 1fe601 (failed u_bank0.u_ckpt_ram0 u_ctx_ram1), BENCH PASS, 0.4 s
+    bist_netlist: PASS 6 runs, all ten macros pass without faults and exactly u_bank0.u_ckpt_ram0 u_ctx_ram1 fail with u_ctx_ram1:0:255:1,u_bank0.u_ckpt_ram0:37:42:0
+
+``tests/cases/ram_data_stuck.py`` writes a copy of the top's netlist with bit 17 of ``u_ctx_ram0``'s write data tied low. On that copy every run fails, with ``u_ctx_ram0`` added to the failing macros, and the bench fails too, because reads after the swap-in that comes before the test return words with bit 17 low::
+
+    python3 tests/cases/ram_data_stuck.py TOP/final.v top_ram_stuck.v
+    flow/checks/bist_netlist.sh top_ram_stuck.v BANK/final.v
+
+    bist_netlist: faults none, start ones: response 80000100 after 649 cycles, status 2ff500 (failed u_ctx_ram0), BENCH FAIL 19 errors, 0.4 s
+    bist_netlist: error: faults u_ctx_ram1:0:255:1,u_bank0.u_ckpt_ram0:37:42:0, start 1: fail bits 301 (u_bank0.u_ckpt_ram0 u_ctx_ram0 u_ctx_ram1), 201 expected
+    bist_netlist: FAIL faults none, start ones: fail bits 100 (u_ctx_ram0), 000 expected (and 5 more)
+
+The simulation has no cell or wire delay and two-state values, so it shows the function of the netlists under BIST but neither their timing nor an unknown value that a reset misses.

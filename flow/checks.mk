@@ -15,3 +15,12 @@ formal:
 	@bash tests/formal/run.sh
 
 checks: reset-xsim hold-buffers flat-timing formal
+
+# simulations of the final netlists of both levels
+.PHONY: bist-netlist scan-shift-random
+
+bist-netlist:
+	@flow/checks/bist_netlist.sh $(TOP)/final.v $(BANK)/final.v
+
+scan-shift-random:
+	@SCAN_EN=random flow/checks/scan_shift.sh $(TOP)/final.v $(BANK)/final.v $(TOP)/scan_chains.txt $(BANK)/scan_chains.txt

@@ -22,7 +22,12 @@ seed=${SEED:-1}
 captures=${CAPTURES:-2}
 sequential=${SEQ_MODELS:-liberty}
 limit=${TIME_LIMIT:-900}
-out=${OUT:-build/checks/scan_shift}
+enable=${SCAN_EN:-planned}
+case $enable in
+  planned) out=${OUT:-build/checks/scan_shift} ;;
+  random) out=${OUT:-build/checks/scan_shift_random} ;;
+  *) fail "SCAN_EN must be planned or random, not $enable" ;;
+esac
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 # inputs
@@ -102,13 +107,17 @@ iverilog -g2012 -s scan_shift_tb -I "$out" -o "$out/sim.vvp" flow/checks/scan_sh
   || fail "iverilog could not compile the bench (see $out/iverilog.log)"
 compiled=$(date +%s)
 
-timeout "$limit" vvp -n "$out/sim.vvp" +seed="$seed" +captures="$captures" > "$out/sim.log" 2>&1
+timeout "$limit" vvp -n "$out/sim.vvp" +seed="$seed" +captures="$captures" +scan_en="$enable" > "$out/sim.log" 2>&1
 status=$?
 finished=$(date +%s)
 [ $status -eq 124 ] && fail "simulation stopped after $limit s (see $out/sim.log)"
 [ $status -eq 0 ] || fail "simulation ended with status $status (see $out/sim.log)"
 
 grep '^scan_shift:' "$out/sim.log"
+if [ "$enable" = random ]; then
+  grep -qE '^scan_shift: scan_en changed [0-9]+ times in [0-9]+ frames' "$out/sim.log" \
+    || fail "no report of the random scan_en changes in $out/sim.log"
+fi
 echo "scan_shift: run time $((finished - started)) s ($((compiled - started)) s to trace and compile)"
 verdict=$(grep -E '^SCAN_SHIFT (PASS|FAIL)' "$out/sim.log" | tail -n 1)
 case "$verdict" in

@@ -13,6 +13,12 @@ module scan_shift_tb;
   localparam real DATA_SAMPLE_AT = 7.8;
   localparam real ENABLE_EARLIEST = 0.2;
   localparam real ENABLE_LATEST = 7.6;
+  // extra scan_en changes and shift pauses with +scan_en=random
+  localparam int EXTRA_PAIRS = 2;
+  localparam int MAX_CHANGES = 2 * EXTRA_PAIRS + 1;
+  localparam int PAUSE_ODDS = 200;
+  localparam int PAUSE_MARGIN = 4;
+  localparam int PAUSES_PER_LOAD = 10;
   localparam real PULSE_TOLERANCE = 0.2;
   localparam int REPORTED = 10;
 
@@ -172,6 +178,15 @@ module scan_shift_tb;
   int reported = 0;
   int chain_errors [CHAINS];
   string enable_offsets = "";
+  string enable_mode = "planned";
+  bit random_enable = 1'b0;
+  realtime change_offsets [MAX_CHANGES];
+  int changed_frames = 0;
+  int changes_by_cycle [5];
+  realtime earliest_change = 8.0;
+  realtime latest_change = 0.0;
+  int pauses = 0;
+  int pauses_allowed = 0;
   string errors_by_chain;
 
   // chain order, inversions, group clocks and the cell peeks of the netlist
@@ -311,6 +326,31 @@ module scan_shift_tb;
     end
   endtask
 
+  task automatic sort_changes(int count);
+    realtime swap;
+    for (int i = 1; i < count; i++)
+      for (int j = i; j > 0; j--)
+        if (change_offsets[j] < change_offsets[j - 1]) begin
+          swap = change_offsets[j];
+          change_offsets[j] = change_offsets[j - 1];
+          change_offsets[j - 1] = swap;
+        end
+  endtask
+
+  task automatic note_change(realtime offset);
+    int cycle;
+    enable_changes++;
+    if (random_enable) begin
+      cycle = $rtoi(offset / TEST_PERIOD);
+      changes_by_cycle[cycle > 4 ? 4 : cycle]++;
+      if (offset < earliest_change)
+        earliest_change = offset;
+      if (offset > latest_change)
+        latest_change = offset;
+    end else
+      enable_offsets = {enable_offsets, $sformatf(" %.2f", offset)};
+  endtask
+
   initial begin : protocol
     logic older;
     logic newer;
@@ -323,9 +363,19 @@ module scan_shift_tb;
     bit shifting;
     bit done;
     int loads;
+    int changes;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("captures=%d", captures));
+    void'($value$plusargs("scan_en=%s", enable_mode));
+    if (enable_mode != "planned" && enable_mode != "random") begin
+      $display("SCAN_SHIFT FAIL +scan_en=%s is neither planned nor random", enable_mode);
+      $finish;
+    end
+    random_enable = enable_mode == "random";
+    pauses_allowed = random_enable ? PAUSES_PER_LOAD * (captures + 1) : 0;
+    for (int i = 0; i < 5; i++)
+      changes_by_cycle[i] = 0;
     first_seed = seed;
     setup_chains();
     for (int c = 0; c < CHAINS; c++) begin
@@ -385,6 +435,24 @@ module scan_shift_tb;
         level = kind == CAPTURE || next_kind == CAPTURE;
       change_at = ENABLE_EARLIEST + (ENABLE_LATEST - ENABLE_EARLIEST) * ($unsigned($random(seed)) % 10000) / 10000.0;
       bits = {$random(seed)};
+      changes = level !== scan_en;
+      change_offsets[0] = change_at;
+      if (random_enable) begin
+        // one low sample in a shift run gives two blank frames and no capture
+        if (shifting && level && kind == SHIFT && next_kind == SHIFT && shift_frames + PAUSE_MARGIN < MAX_LENGTH &&
+            pauses < pauses_allowed && $unsigned($random(seed)) % PAUSE_ODDS == 0) begin
+          level = 1'b0;
+          changes = 1;
+          pauses++;
+        end
+        changes += 2 * ($unsigned($random(seed)) % (EXTRA_PAIRS + 1));
+        for (int i = 0; i < changes; i++)
+          change_offsets[i] = ENABLE_EARLIEST + (ENABLE_LATEST - ENABLE_EARLIEST) * ($unsigned($random(seed)) % 10000) /
+                              10000.0;
+        sort_changes(changes);
+      end
+      if (changes > 0)
+        changed_frames++;
 
       fork
         if (kind == CAPTURE) begin
@@ -393,10 +461,10 @@ module scan_shift_tb;
         begin
           #(SCAN_IN_AT) scan_in = bits;
         end
-        if (level !== scan_en) begin
-          #(change_at) scan_en = level;
-          enable_changes++;
-          enable_offsets = {enable_offsets, $sformatf(" %.2f", $realtime - frame_edge)};
+        for (int i = 0; i < changes; i++) begin
+          #(change_offsets[i] - (i > 0 ? change_offsets[i - 1] : 0.0));
+          scan_en = !scan_en;
+          note_change($realtime - frame_edge);
         end
         begin
           #(STROBE_AT);
@@ -439,7 +507,14 @@ module scan_shift_tb;
              TOTAL_CELLS);
     $display("scan_shift: frames %0d (%0d shift, %0d capture, %0d blank), seed %0d", frame, shifts_total,
              capture_frames, blank_frames, first_seed);
-    $display("scan_shift: scan_en changed %0d times, at%s ns into the frame", enable_changes, enable_offsets);
+    if (random_enable) begin
+      $display("scan_shift: scan_en changed %0d times in %0d frames, %.2f to %.2f ns into the frame", enable_changes,
+               changed_frames, earliest_change, latest_change);
+      $display("scan_shift: scan_en changes in test_clk cycles 0 to 4 of the frame: %0d %0d %0d %0d %0d",
+               changes_by_cycle[0], changes_by_cycle[1], changes_by_cycle[2], changes_by_cycle[3], changes_by_cycle[4]);
+      $display("scan_shift: shift runs paused %0d times by one low sample of scan_en", pauses);
+    end else
+      $display("scan_shift: scan_en changed %0d times, at%s ns into the frame", enable_changes, enable_offsets);
     $display("scan_shift: cells checked after %0d loads %0d, wrong %0d", loads, peek_checks, peek_errors);
     $display("scan_shift: capture checked %0d cells (%0d clocked, %0d held), wrong %0d, unknown %0d", capture_checks,
              captured_cells, held_cells, capture_errors, unknown_captures);
@@ -463,6 +538,11 @@ module scan_shift_tb;
     else if (unloaded_bits != captures * TOTAL_CELLS || loads != captures + 1)
       $display("SCAN_SHIFT FAIL %0d of %0d captured bits seen at scan_out, %0d loads", unloaded_bits, captures * TOTAL_CELLS,
                loads);
+    else if (random_enable && (pauses == 0 || enable_changes <= 2 * captures + 2 * pauses))
+      $display("SCAN_SHIFT FAIL scan_en made no change beyond the plan (%0d changes, %0d pauses)", enable_changes, pauses);
+    else if (random_enable)
+      $display("SCAN_SHIFT PASS %0d chains, %0d frames, %0d scan_out bits and %0d cells checked, %0d changes of scan_en",
+               CHAINS, frame, out_checks, peek_checks + capture_checks, enable_changes);
     else
       $display("SCAN_SHIFT PASS %0d chains, %0d frames, %0d scan_out bits and %0d cells checked", CHAINS, frame, out_checks,
                peek_checks + capture_checks);
@@ -473,7 +553,7 @@ module scan_shift_tb;
   initial begin : watchdog
     int frames_allowed;
     #1;
-    frames_allowed = (captures + 1) * (MAX_LENGTH + 10) + 20;
+    frames_allowed = (captures + 1) * (MAX_LENGTH + 10) + 20 + 2 * pauses_allowed;
     #(frames_allowed * 5 * TEST_PERIOD);
     $display("SCAN_SHIFT FAIL no end after %0d frames (frame %0d reached)", frames_allowed, frame);
     $finish;
