@@ -174,3 +174,4 @@ clean:
 FORCE:
 
 include flow/checks.mk
+include flow/handoff.mk
