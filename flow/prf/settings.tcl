@@ -130,3 +130,7 @@ set eco_port_hold_buffer BUFx2_ASAP7_75t_R
 # setup slack, in ps, that such a register input must have for the buffer
 # (about 30 ps at SS) and the stage's 10 ps setup margin
 set eco_port_setup_room 50
+# delay of one such buffer with its wire, in ps: at least 11.4 at FF with
+# the early derate, 30 at SS, in the flat timing of runs/top_route_11.rst
+set eco_port_hold_step 11
+set eco_port_setup_step 30

@@ -371,41 +371,72 @@ while 1 {
   if {$setup_misses || $hold_misses} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
-  # Inputs under the level's port hold margin get a delay buffer at each
-  # register input that is short of it, where that pin's own setup slack has
-  # room for it. A buffer at the port delays every branch: on the top of
-  # runs/top_route_10.rst two of them took wr2_addr[4]'s compare into
-  # g_port[2].waiting to -11.4 ps of setup at SS, and only the address
-  # register had needed the delay.
+  # Inputs under the level's port hold margin get delay on the branch that
+  # needs it: at the input pin nearest the register along the short path
+  # whose own setup slack has room. A buffer at the port delays every
+  # branch: on the top of runs/top_route_10.rst two of them took
+  # wr2_addr[4]'s compare into g_port[2].waiting to -11.4 ps of setup at SS,
+  # and only the address register had needed the delay. A data register's D
+  # pin can carry a long enable path too, so the buffer may sit ahead of the
+  # register's input multiplexer.
   if {[info exists eco_port_hold_margin] && $round < $eco_rounds} {
-    set short_pins [dict create]
+    set short_ends [dict create]
     foreach port [get_ports $eco_port_hold_ports] {
       if {[get_property $port slack_min] >= $eco_port_hold_margin} {
         continue
       }
       foreach path [find_timing_paths -from $port -path_delay min -slack_max $eco_port_hold_margin \
           -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        dict set short_pins [get_full_name [get_property $path endpoint]] [get_full_name $port]
+        set pins {}
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] eq "input" && [string first / [get_full_name $pin]] >= 0} {
+            lappend pins [get_full_name $pin]
+          }
+        }
+        dict set short_ends [get_full_name [get_property $path endpoint]] \
+          [list [get_full_name $port] [get_property $path slack] $pins]
       }
     }
     # A path end is freed by the next timing update, so every path is read
-    # before any pin's setup slack.
-    set delayed {}
-    dict for {pin_name port} $short_pins {
-      if {[get_property [get_pins $pin_name] slack_max] > $eco_port_setup_room} {
-        lappend delayed $pin_name
-      } else {
-        puts "eco: $pin_name is short of the port hold margin from $port and has no setup room"
+    # before any pin's setup slack. Each pin gets as many buffers as the
+    # deficit needs and its setup slack has room for: on the top of
+    # runs/top_route_11.rst one buffer each left wr1_data[32] and four more
+    # inputs of g_port[1] under the margin, and flat timing read -2.8 ps.
+    set chains [dict create]
+    dict for {end_name found} $short_ends {
+      lassign $found port hold pins
+      set needed [expr {max(1, int(ceil(($eco_port_hold_margin - $hold) / $eco_port_hold_step)))}]
+      set chosen ""
+      foreach pin_name [lreverse $pins] {
+        set setup [get_property [get_pins $pin_name] slack_max]
+        if {$setup > $eco_port_setup_room} {
+          set chosen $pin_name
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        puts "eco: $end_name is short of the port hold margin from $port and no pin on its path has setup room"
+        continue
+      }
+      set room [expr {int(floor(($setup - $eco_port_setup_room) / $eco_port_setup_step)) + 1}]
+      set count [expr {min($needed, $room)}]
+      if {![dict exists $chains $chosen] || [dict get $chains $chosen] < $count} {
+        dict set chains $chosen $count
       }
     }
-    foreach pin_name $delayed {
+    set buffers 0
+    dict for {pin_name count} $chains {
       set iterm [database_iterm $pin_name 1]
       lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell $eco_port_hold_buffer -net [[$iterm getNet] getName] \
-        -load_pins [pin_names [list $iterm]] \
-        -location [list [microns $x] [microns $y]] -buffer_name port_hold -net_name port_hold_net
+      for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell $eco_port_hold_buffer -net [[$iterm getNet] getName] \
+          -load_pins [pin_names [list $iterm]] \
+          -location [list [microns $x] [microns $y]] -buffer_name port_hold -net_name port_hold_net
+        incr buffers
+      }
     }
-    puts "eco: [llength $delayed] of [dict size $short_pins] register inputs under the port hold margin get a delay buffer"
+    puts "eco: [dict size $short_ends] register inputs under the port hold margin, $buffers delay buffers at [dict size $chains] pins"
   }
   set_dont_use_cells
 
