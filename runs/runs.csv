@@ -55,3 +55,6 @@ top-route-12,prf,final,+27.4,-,+7.3,0,0,-,-,"323afe0: latches as sinks of the le
 top-route-13-try,prf,stitch (stopped),-,-,-,-,-,-,-,"8db9c71: lockup latches made dont_touch at creation; stitching stopped at once with ODB-0369 on connecting their pins; taken back (7a85213 writes the chain description last instead)"
 top-route-13,prf,final,-11.4,-,+8.6,0,0,4735,39486,"cca9846: rebuilt from stitching; ECO splits clknet_leaf_13 (two clusters) and gives inputs under 20 ps of hold a port buffer (157, 47 and 3 in three rounds), which took wr2_addr[4]'s setup to -11.4 ps; hold buffers 5.60% with the flow's own delay cells; shift skew 69.5 ps; chains and scan shift pass; flat setup -25.0 ps (runs/top_route_10.rst)"
 top-signoff-13,prf,final (sign-off),-10.8,-,+8.6,0,0,4735,39486,"whole run on top-route-13 with prf:electrical and prf:clocks of top-route-11 taken out: clocks, drc and lvs pass; slack fails on wr2_addr[4] at SS, electrical on one bank output 0.02 to 0.43 fF over 40 fF: SIGNOFF FAIL, 27 passed, recorded"
+bank-signoff-8,prf_bank,final,79.5,0.0,4.3,0,0,3611,25521,"sign-off repeated with the bench of 4b227b7, power and IR on the checkpoint peak window: SIGNOFF PASS, 28 passed, recorded; power 13.58 mW, IR 0.239% (runs/power_peak.rst)"
+top-route-14,prf,final,+15.9,0.0,+1.0,0,0,4752,39336,"fb69b17: rebuilt from placement with 454 repeaters beside bank outputs, margins at global-route repair, ECO port hold delay at the register inputs (147, one round, 1,255 s); global route -8.2/-6.4 ps after repair, detailed route -60.3 ps SS; bank outputs at most 28.0 fF (runs/top_route_11.rst)"
+top-signoff-14,prf,final (sign-off),+15.9,-,+0.96,0,0,4752,39336,"whole run on top-route-14: slack and electrical fail only on their pending rows (nothing under them), SIGNOFF FAIL, 27 passed, recorded; power 80.96 mW, IR 1.420%; project checks pass except flat timing (hold -2.8 ps at FF, wr1_data[32])"
