@@ -138,6 +138,20 @@ proc capacitance_misses {} {
   return [lsort -unique $pins]
 }
 
+# inputs under the level's port hold margin
+proc port_hold_short {} {
+  if {![info exists ::eco_port_hold_margin]} {
+    return 0
+  }
+  set count 0
+  foreach port [get_ports $::eco_port_hold_ports] {
+    if {[get_property $port slack_min] < $::eco_port_hold_margin} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # mean location of some pins, in database units
 proc centre {iterms} {
   set x 0
@@ -165,10 +179,14 @@ while 1 {
   # outputs over.
   set cap_pins [capacitance_misses]
   set cap_misses [llength $cap_pins]
-  if {$round > 1 && !$setup_misses && !$hold_misses && $slew_misses == 0 && $cap_misses == 0} {
+  # A round's routing moves the slack of the inputs that it delayed, so the
+  # inputs still under the port hold margin get another round.
+  set port_misses [port_hold_short]
+  if {$round > 1 && !$setup_misses && !$hold_misses && $slew_misses == 0 && $cap_misses == 0
+      && ($port_misses == 0 || $round == $eco_rounds)} {
     break
   }
-  puts "eco: round $round, setup misses $setup_misses, hold misses $hold_misses, $slew_misses slew and $cap_misses capacitance misses at the limits"
+  puts "eco: round $round, setup misses $setup_misses, hold misses $hold_misses, $slew_misses slew and $cap_misses capacitance misses at the limits, $port_misses inputs under the port hold margin"
   # Loads over the slew limit, on the extraction. After three rounds 16
   # loads stayed over it at sign-off, on nets of a hold buffer, a repair
   # buffer and three bank outputs, which repair_design left as they were on
@@ -528,7 +546,7 @@ while 1 {
   set setup_misses [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
   set hold_misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0}]
   if {$round < $eco_rounds && ($setup_misses || $hold_misses || [sta::max_slew_violation_count] > 0
-      || [llength [capacitance_misses]] > 0)} {
+      || [llength [capacitance_misses]] > 0 || [port_hold_short] > 0)} {
     eco_status more
     exit
   }
