@@ -58,3 +58,4 @@ top-signoff-13,prf,final (sign-off),-10.8,-,+8.6,0,0,4735,39486,"whole run on to
 bank-signoff-8,prf_bank,final,79.5,0.0,4.3,0,0,3611,25521,"sign-off repeated with the bench of 4b227b7, power and IR on the checkpoint peak window: SIGNOFF PASS, 28 passed, recorded; power 13.58 mW, IR 0.239% (runs/power_peak.rst)"
 top-route-14,prf,final,+15.9,0.0,+1.0,0,0,4752,39336,"fb69b17: rebuilt from placement with 454 repeaters beside bank outputs, margins at global-route repair, ECO port hold delay at the register inputs (147, one round, 1,255 s); global route -8.2/-6.4 ps after repair, detailed route -60.3 ps SS; bank outputs at most 28.0 fF (runs/top_route_11.rst)"
 top-signoff-14,prf,final (sign-off),+15.9,-,+0.96,0,0,4752,39336,"whole run on top-route-14: slack and electrical fail only on their pending rows (nothing under them), SIGNOFF FAIL, 27 passed, recorded; power 80.96 mW, IR 1.420%; project checks pass except flat timing (hold -2.8 ps at FF, wr1_data[32])"
+bank-clean-1,prf_bank,final (sign-off),+79.0,0.0,+2.7,0,0,3615,25584,"251e6c5 from an empty build folder at 6 threads: route-bank 10,652 s (detailed route 6,018 s, ECO 4,148 s), views 108 s, sign-off 455 s: SIGNOFF PASS, 28 passed, not recorded (runs/bank_clean_build.rst)"
