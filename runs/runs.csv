@@ -59,3 +59,5 @@ bank-signoff-8,prf_bank,final,79.5,0.0,4.3,0,0,3611,25521,"sign-off repeated wit
 top-route-14,prf,final,+15.9,0.0,+1.0,0,0,4752,39336,"fb69b17: rebuilt from placement with 454 repeaters beside bank outputs, margins at global-route repair, ECO port hold delay at the register inputs (147, one round, 1,255 s); global route -8.2/-6.4 ps after repair, detailed route -60.3 ps SS; bank outputs at most 28.0 fF (runs/top_route_11.rst)"
 top-signoff-14,prf,final (sign-off),+15.9,-,+0.96,0,0,4752,39336,"whole run on top-route-14: slack and electrical fail only on their pending rows (nothing under them), SIGNOFF FAIL, 27 passed, recorded; power 80.96 mW, IR 1.420%; project checks pass except flat timing (hold -2.8 ps at FF, wr1_data[32])"
 bank-clean-1,prf_bank,final (sign-off),+79.0,0.0,+2.7,0,0,3615,25584,"251e6c5 from an empty build folder at 6 threads: route-bank 10,652 s (detailed route 6,018 s, ECO 4,148 s), views 108 s, sign-off 455 s: SIGNOFF PASS, 28 passed, not recorded (runs/bank_clean_build.rst)"
+top-route-15,prf,final,+16.0,0.0,+0.9,0,0,4755,39373,"5bd7dc9: ECO again from top-route-14's detailed routing; port hold delay sized to the deficit at the pin nearest the register with setup room, and rounds while inputs stay under the margin (150, 25 and 2 buffers in three rounds, 3,668 s); all project checks pass, flat setup +1.5 ps, hold +1.0 ps (runs/top_route_11.rst)"
+top-signoff-15,prf,final (sign-off),+16.0,-,+1.0,0,0,4755,39373,"whole run on top-route-15 with prf:slack and prf:electrical taken out of pending: SIGNOFF PASS, 29 passed, recorded; power 80.97 mW, IR 1.420% on the checkpoint peak; stamps renewed by hand, so not the clean make signoff"

@@ -41,20 +41,20 @@ prf,bench_scan_frame_cycles,228
 prf,bench_test_mode_samples,382
 prf,bench_unchecked_reads,2292
 prf,bench_writes_per_cycle,4
-prf,cell_area_um2,4752.02
+prf,cell_area_um2,4754.9
 prf,core_area_um2,62063.2
 prf,die_area_um2,64763.2
 prf,excepted_endpoints,11955
 prf,exceptions,17
-prf,hold_slack_ns,0.000957
+prf,hold_slack_ns,0.001006
 prf,max_delays_ns,2.85
 prf,multicycles,17
 prf,period_ns,1.25
-prf,power_mw,80.9582
-prf,setup_slack_ns,0.015868
+prf,power_mw,80.9657
+prf,setup_slack_ns,0.016006
 prf,synth_cells,33179
 prf,timed_endpoints,34085
-prf,wire_length_um,623872
+prf,wire_length_um,623844
 prf_bank,bench_bist_cycles,649
 prf_bank,bench_checked_reads,19572
 prf_bank,bench_cycles,2956

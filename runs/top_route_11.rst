@@ -167,3 +167,84 @@ The flat reference arrived at 287.2 ps, 15.7 ps before the top's own
 port hold buffer each, which left them at +12.9 to +15.2 ps at the top
 against the margin of 20. Commit 56aa6fc sizes the delay to the
 deficit, about 11 ps a buffer at FF.
+
+The ECO again
+-------------
+
+The ECO stage ran again from the same detailed routing with commits 56aa6fc
+and 5bd7dc9 (RTL of commit 13bde17, top-route-15 in ``runs/runs.csv``). The
+first version of the sizing changed little by itself: after the first
+round's routing the five inputs of ``g_port[1]`` were again between +12.9 and
++15.2 ps, and with no other miss the stage had ended. A round's routing
+moves the slack of the inputs it delayed, so commit 5bd7dc9 runs another
+round while inputs stay under the port hold margin::
+
+    eco: round 1, setup misses 1, hold misses 1, 117 slew and 0 capacitance misses at the limits
+    eco: 147 register inputs under the port hold margin, 150 delay buffers at 147 pins
+    eco: round 2, setup misses 0, hold misses 0, 0 slew and 0 capacitance misses at the limits, 25 inputs under the port hold margin
+    eco: 25 register inputs under the port hold margin, 25 delay buffers at 25 pins
+    eco: round 3, setup misses 0, hold misses 0, 0 slew and 0 capacitance misses at the limits, 2 inputs under the port hold margin
+    eco: 2 register inputs under the port hold margin, 2 delay buffers at 2 pins
+    eco ss: setup 16.0 ps, hold 31.0 ps
+    eco ff: setup 226.2 ps, hold 0.9 ps
+
+Every round routed to 0 markers. The stage took 3,668 s, of which each
+round's routing of a few nets took 8 to 14 minutes of the router's passes
+over the whole top, fill 128 s. The first round's 147 pins took their
+buffer ahead of the data register's multiplexer where the D pin had no
+setup room (``_4337_/A1`` for ``g_port[1].data[44]``).
+
+The whole sign-off ``signoff run signoff/prf.toml -j 8 --record``, with the
+rows of ``prf:slack`` and ``prf:electrical`` taken out of
+``signoff/pending``, ended::
+
+    PASS  electrical   25 of 25 items passed, 991 s
+    PASS  slack        72 of 72 items passed, 992 s
+    SIGNOFF PASS prf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+===============================  ==============  ==============  ==============
+figure                           route 13        route 14        route 15
+===============================  ==============  ==============  ==============
+setup, SS (sign-off)             -10.8 ps        +15.9 ps        +16.0 ps
+hold, FF (sign-off)              +8.6 ps         +0.96 ps        +1.0 ps
+electrical (sign-off)            fail, 40.43 fF  pass            pass
+flat setup, SS                   -25.0 ps        +1.6 ps         +1.5 ps
+flat hold, FF                    +4.3 ps         -2.8 ps         +1.0 ps
+power, functional peak           73.9 mW (all)   80.96 mW        80.97 mW
+IR drop, functional peak         1.335%          1.420%          1.420%
+hold buffers, top                5.60%           4.60%           4.64%
+placed cells, top                39,486          39,336          39,373
+sign-off verdict                 FAIL, 27        FAIL, 27        PASS, 29
+===============================  ==============  ==============  ==============
+
+Route 13's power and IR averaged the whole workload run (``runs/power_peak.rst``).
+The project's checks all passed on route 15 with the bank of
+``runs/bank_signoff_4.rst``: hold buffers 4.64% (2,981 cells) and 4.32%,
+SLVT 1.9% and 0.5%, chains, shift skew 70.9 ps (group 4, SS), shift IR
+0.505% and 0.057%, the shift simulation planned (4,142 frames) and with
+random ``scan_en`` (4,180 frames, 8,362 changes), the netlist BIST (six runs,
+exactly ``u_bank0.u_ckpt_ram0`` and ``u_ctx_ram1`` failing with their
+faults), the four-state reset simulation, and flat timing (setup +1.5 ps,
+hold +1.0 ps). The flat worst hold is now inside the top
+(``g_port[2].reading_bank[0]`` into ``return_bank[0]``, +1.2 ps in func),
+and the worst input +3.7 ps (``wr1_data[62]``).
+
+Both branches of ``wr2_addr[4]`` on route 15: the register +226.6 ps of setup
+at SS and +27.5 ps of hold at FF, ``g_port[2].waiting`` +27.7 ps and +74.6 ps.
+
+.. image:: ../doc/images/prf_final.png
+
+The picture is route 15's final layout.
+
+Not done here
+-------------
+
+These builds renewed stamps by hand, as said above, so they are not the
+clean ``make signoff`` that signs the block off. The hold margin at FF is
+thin at both levels of timing (+1.0 ps at sign-off, +1.0 ps flat), because
+the ECO repairs hold, to its margin of 8 ps, only in a round that starts
+with a miss, and its first round's repair ended at +1.0 ps at FF on the
+flow's extraction; only the port inputs are held to their 20 ps. The
+planned repeaters use a routed factor measured on one build. The ECO's
+rounds each cost a full pass of the router over the top, 8 to 14 minutes,
+however few nets changed.
