@@ -61,3 +61,4 @@ top-signoff-14,prf,final (sign-off),+15.9,-,+0.96,0,0,4752,39336,"whole run on t
 bank-clean-1,prf_bank,final (sign-off),+79.0,0.0,+2.7,0,0,3615,25584,"251e6c5 from an empty build folder at 6 threads: route-bank 10,652 s (detailed route 6,018 s, ECO 4,148 s), views 108 s, sign-off 455 s: SIGNOFF PASS, 28 passed, not recorded (runs/bank_clean_build.rst)"
 top-route-15,prf,final,+16.0,0.0,+0.9,0,0,4755,39373,"5bd7dc9: ECO again from top-route-14's detailed routing; port hold delay sized to the deficit at the pin nearest the register with setup room, and rounds while inputs stay under the margin (150, 25 and 2 buffers in three rounds, 3,668 s); all project checks pass, flat setup +1.5 ps, hold +1.0 ps (runs/top_route_11.rst)"
 top-signoff-15,prf,final (sign-off),+16.0,-,+1.0,0,0,4755,39373,"whole run on top-route-15 with prf:slack and prf:electrical taken out of pending: SIGNOFF PASS, 29 passed, recorded; power 80.97 mW, IR 1.420% on the checkpoint peak; stamps renewed by hand, so not the clean make signoff"
+handoff-2,both,hand-off views,-,-,-,-,-,-,-,"make handoff on top-route-15 and the bank of bank-signoff-8 at 36753e4: 51 views in 981 s, view check, LEF, chains and IR maps pass; functional IR at 1.25 times power 1.775% top, 0.299% bank (runs/handoff_2.rst)"

@@ -39,13 +39,13 @@ RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is t
 
 ## Hand-off
 
-`make handoff` builds the views of both levels from their final databases into `build/handoff/`, with a manifest of every file and the commit it comes from: GDS, the LEF abstract, Liberty at SS, TT and FF with a check against the routed block's own timing, the netlist with and without physical cells, SPEF, the SDC of each mode, the chain description of each level and the block's 16 chains, and the IR maps of both workloads at 1.25 times their power. doc/integration.rst lists the views and what the chip must provide. The committed IR pictures in `doc/images/` and the record runs/handoff_1.rst are from the build of runs/top_route_10.rst; the views of the current build have not been written yet.
+`make handoff` builds the views of both levels from their final databases into `build/handoff/`, with a manifest of every file and the commit it comes from: GDS, the LEF abstract, Liberty at SS, TT and FF with a check against the routed block's own timing, the netlist with and without physical cells, SPEF, the SDC of each mode, the chain description of each level and the block's 16 chains, and the IR maps of both workloads at 1.25 times their power. doc/integration.rst lists the views and what the chip must provide. The views of the top in the status above were built at commit 36753e4 in 981 s and pass every check of the target, and the committed IR pictures in `doc/images/` come from that run (runs/handoff_2.rst): at 1.25 times the power the functional peak drops 1.775% at the top and 0.299% in the bank, the shift workload 0.505% and 0.057%.
 
 ## Open items
 
 - One `make signoff` from a clean checkout with an empty build/ has not run. The bank alone took about three hours at 6 threads from an empty build folder (runs/bank_clean_build.rst), most of it in detailed routing and in the ECO's router passes.
 - The hold margin at FF is +1.0 ps at the top in sign-off and in flat timing (runs/top_route_11.rst).
-- The hand-off views have been written only from the build of runs/top_route_10.rst (runs/handoff_1.rst), and the committed IR pictures are from it.
+- The hand-off views have been written from the top of the status above, not yet from a clean `make signoff` (runs/handoff_2.rst).
 - Release 1.0 is not marked.
 
 ## Using the repository
