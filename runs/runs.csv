@@ -61,4 +61,7 @@ top-signoff-14,prf,final (sign-off),+15.9,-,+0.96,0,0,4752,39336,"whole run on t
 bank-clean-1,prf_bank,final (sign-off),+79.0,0.0,+2.7,0,0,3615,25584,"251e6c5 from an empty build folder at 6 threads: route-bank 10,652 s (detailed route 6,018 s, ECO 4,148 s), views 108 s, sign-off 455 s: SIGNOFF PASS, 28 passed, not recorded (runs/bank_clean_build.rst)"
 top-route-15,prf,final,+16.0,0.0,+0.9,0,0,4755,39373,"5bd7dc9: ECO again from top-route-14's detailed routing; port hold delay sized to the deficit at the pin nearest the register with setup room, and rounds while inputs stay under the margin (150, 25 and 2 buffers in three rounds, 3,668 s); all project checks pass, flat setup +1.5 ps, hold +1.0 ps (runs/top_route_11.rst)"
 top-signoff-15,prf,final (sign-off),+16.0,-,+1.0,0,0,4755,39373,"whole run on top-route-15 with prf:slack and prf:electrical taken out of pending: SIGNOFF PASS, 29 passed, recorded; power 80.97 mW, IR 1.420% on the checkpoint peak; stamps renewed by hand, so not the clean make signoff"
+power-peak-1,both,power and IR (windows),-,-,-,-,-,-,-,"bench of 4b227b7 on the builds of top-route-13 and bank-signoff-7: peak windows background 7.91/3.69, foreground 7.45/1.95, checkpoint 7.0/3.5 reads/writes a cycle with a checkpoint every 16 cycles; top 77.53 mW on the checkpoint window with banks at 12.81 mW, IR 1.341%; bank 13.58 mW, IR 0.239%; function checks pass (runs/power_peak.rst)"
+netlist-sims-1,both,netlist simulations,-,-,-,-,-,-,-,"bist_netlist and scan_shift SCAN_EN=random on the final netlists of top-route-13 and the bank: both PASS (BIST 131 s, six runs, exactly the two planted macros fail; random scan_en 4,180 frames, 8,362 changes, 434 s); each FAILs on a planted defect (runs/netlist_sims.rst)"
+handoff-1,both,hand-off views,-,-,-,-,-,-,-,"first make handoff, on top-route-13 and the bank of bank-signoff-7: 990 s at 4 threads, every check passes, functional IR at 1.25 times power 1.669% top; each check FAILs on a bad input (runs/handoff_1.rst)"
 handoff-2,both,hand-off views,-,-,-,-,-,-,-,"make handoff on top-route-15 and the bank of bank-signoff-8 at 36753e4: 51 views in 981 s, view check, LEF, chains and IR maps pass; functional IR at 1.25 times power 1.775% top, 0.299% bank (runs/handoff_2.rst)"

@@ -21,7 +21,7 @@ Bank figures are from `signoff run signoff/prf_bank.toml --record` on the bank b
 | setup, all modes, SS, 5% OCV | slack at least 0 | bank +79.5 ps (sign-off); top +16.0 ps in func and bist, +48.7 ps in shift, +446.9 ps in capture (sign-off); flat +1.5 ps | runs/bank_signoff_4.rst; runs/top_route_11.rst |
 | hold at SS and FF | slack at least 0 | bank +4.3 ps at FF (sign-off); top +1.0 ps at FF in every mode (sign-off); flat +1.0 ps at FF | runs/bank_signoff_4.rst; runs/top_route_11.rst |
 | port budgets (500/680/440 in, 560/440 out, scan 3.2 of 8 ns) | as stated | in the SDC of every mode; sign-off's `sdc` passes at both levels; scan_out keeps 100 ps of the core cycle in func and bist | runs/bank_signoff_4.rst; runs/top_route_11.rst |
-| capacitance and slew | the views' and the kit's limits | sign-off's `electrical` passes at both levels; the largest bank output load at the top is 28.0 fF (`u_bank3/scan_out[0]`, flow's extraction of route 14) against 40 fF | runs/top_route_11.rst |
+| capacitance and slew | the views' and the kit's limits | sign-off's `electrical` passes at both levels; the largest bank output load at the top is 27.8 fF (`u_bank3/scan_out[0]`, flow's extraction of route 15) against 40 fF | runs/top_route_11.rst |
 | SLVT share at each level | at most 25% | bank 0.5%, top 1.9% (final) | `flow/checks/slvt_share.sh`; runs/top_route_11.rst |
 | skew within each shift group | at most 100 ps | 70.9 ps worst (group 4 at SS) (final netlists, extracted) | `flow/checks/shift_skew.sh`; runs/top_route_11.rst |
 | hold buffers at each level | under 8% of cell area | bank 4.32%, top 4.64% with the flow's own delay cells for hold (2,981 cells) (final) | `flow/checks/hold_buffers.sh`; runs/top_route_11.rst |
