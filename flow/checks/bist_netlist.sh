@@ -7,6 +7,7 @@ fail() {
   echo "bist_netlist: FAIL $*"
   exit 1
 }
+source flow/checks/legal_netlists.sh || fail "missing flow/checks/legal_netlists.sh"
 
 [ $# -eq 2 ] || fail "usage: flow/checks/bist_netlist.sh TOP_NETLIST BANK_NETLIST"
 top_netlist=$1
@@ -78,16 +79,7 @@ mkdir -p "$out/cells" "$out/netlists" "$out/legal"
 started=$(date +%s)
 
 # netlists for simulation
-python3 flow/checks/scan_shift_peeks.py --legal "$top_netlist" "$bank_netlist" "$out/legal" > "$out/legal.log" 2>&1 \
-  || fail "could not read the netlists (see $out/legal.log)"
-read -r top_copy top_clashes < <(sed -n 1p "$out/legal.log")
-read -r bank_copy bank_clashes < <(sed -n 2p "$out/legal.log")
-for clashes in "$top_clashes" "$bank_clashes"; do
-  [[ $clashes =~ ^[0-9]+$ ]] || fail "unexpected output in $out/legal.log"
-done
-if [ "$top_clashes" -gt 0 ] || [ "$bank_clashes" -gt 0 ]; then
-  echo "bist_netlist: nets named like an instance, renamed in a copy: $top_clashes in the top, $bank_clashes in the bank"
-fi
+legal_netlists bist_netlist "$top_netlist" "$bank_netlist" "$out/legal" "$out/legal.log"
 
 # Fillers, taps and decaps have no pins, so they are left out of the copies.
 # Verilator would otherwise read some 776,000 empty instances of the top.

@@ -7,6 +7,7 @@ fail() {
   echo "scan_shift: FAIL $*"
   exit 1
 }
+source flow/checks/legal_netlists.sh || fail "missing flow/checks/legal_netlists.sh"
 
 if [ $# -ne 2 ] && [ $# -ne 4 ]; then
   fail "usage: flow/checks/scan_shift.sh TOP_NETLIST BANK_NETLIST [CHAINS_TOP CHAINS_BANK]"
@@ -74,16 +75,7 @@ PY
 python3 flow/checks/scan_shift_peeks.py "$out/chains.json" "$out" > "$out/peeks.log" 2>&1 \
   || fail "could not write the cell peeks (see $out/peeks.log)"
 mkdir -p "$out/netlists"
-python3 flow/checks/scan_shift_peeks.py --legal "$top_netlist" "$bank_netlist" "$out/netlists" > "$out/legal.log" 2>&1 \
-  || fail "could not read the netlists (see $out/legal.log)"
-read -r top_copy top_clashes < <(sed -n 1p "$out/legal.log")
-read -r bank_copy bank_clashes < <(sed -n 2p "$out/legal.log")
-for clashes in "$top_clashes" "$bank_clashes"; do
-  [[ $clashes =~ ^[0-9]+$ ]] || fail "unexpected output in $out/legal.log"
-done
-if [ "$top_clashes" -gt 0 ] || [ "$bank_clashes" -gt 0 ]; then
-  echo "scan_shift: nets named like an instance, renamed in a copy: $top_clashes in the top, $bank_clashes in the bank"
-fi
+legal_netlists scan_shift "$top_netlist" "$bank_netlist" "$out/netlists" "$out/legal.log"
 
 # Cell models in all three threshold flavours, without their timing sections,
 # which Icarus does not check and whose extra gates only slow it down.

@@ -92,17 +92,6 @@ proc database_iterm {name {escape 0}} {
   return $iterm
 }
 
-# a net's input pins, its driving pin (or ""), and pin names for insert_buffer
-proc net_loads {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-proc net_driver {net} {
-  return [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-}
-proc pin_names {iterms} {
-  return [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
-
 # Drivers over their capacitance limit on the extraction, by pin name: the
 # bank outputs against the views' limit less the level's margin, and any
 # other pin that the limit check reports. With two scenes loaded that check

@@ -52,6 +52,17 @@ proc save_stage {name} {
   write_db $build/$name.odb
 }
 
+# a net's input pins, its driving pin (or ""), and pin names for insert_buffer
+proc net_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+proc net_driver {net} {
+  return [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+}
+proc pin_names {iterms} {
+  return [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }

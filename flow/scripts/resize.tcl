@@ -26,10 +26,9 @@ if {[info exists bank_output_repeater]} {
       if {$load <= $budget} {
         continue
       }
-      set loads [lmap each [$net getITerms] {expr {[$each isInputSignal] ? $each : [continue]}}]
       lassign [$iterm getAvgXY] found x y
       insert_buffer -buffer_cell $bank_output_repeater -net [$net getName] \
-        -load_pins [lmap each $loads {format %s/%s [[$each getInst] getName] [[$each getMTerm] getName]}] \
+        -load_pins [pin_names [net_loads $net]] \
         -location [list [microns $x] [microns $y]] -buffer_name bank_repeater -net_name bank_repeater_net
       incr repeated
     }
