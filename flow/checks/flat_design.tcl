@@ -27,7 +27,57 @@ set bank_names [lsort [lmap bank $banks {get_full_name $bank}]]
 puts "$check: banks $bank_names"
 
 set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
+
+# The SDC's port budgets count from the mean clock arrival at the port
+# registers (specification, Timing budgets), which its at_mean_arrival takes
+# over every register that the clock reaches. At the top, where the flow and
+# sign-off time the block, the banks and the macros are views and are left
+# out of that mean; here the banks' own registers would join it and pull the
+# reference early (by 20 ps on the build of runs/signoff_clean_1.rst). While
+# the SDC is read, the clock is stopped at the first cells inside each bank
+# and at the context macros' clock pins, so that the reference is chosen from
+# the same registers as at the top; the stops are then taken off and every
+# path is timed.
+set clock_stops {}
+foreach bank $bank_names {
+  set net [get_nets -quiet $bank/clk]
+  if {[llength $net] != 1} {
+    error "no clock net $bank/clk"
+  }
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![get_property $pin is_hierarchical]} {
+      lappend clock_stops $pin
+    }
+  }
+}
+set macro_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeram7_64x256" *] -filter "name == clk"]
+if {[llength $macro_clocks] != 2} {
+  error "expected the clock pins of two context macros, found [llength $macro_clocks]"
+}
+lappend clock_stops {*}$macro_clocks
+if {[llength $clock_stops] < [llength $bank_names] + 2} {
+  error "found [llength $clock_stops] clock pins to stop for [llength $bank_names] banks and two macros"
+}
+puts "$check: clock stopped at [llength $clock_stops] pins while the SDC chooses its reference registers"
+
+# As in the flow and in sign-off, the reference is chosen on extracted
+# arrivals: the top's SPEF is read before the SDC too. A bank's SPEF is read
+# only once, after it: with both levels read twice, the banks' first cells
+# saw up to 538 ps of slew at SS, against under 320 ps with one read.
+if {$::env(TOP_SPEF) ne ""} {
+  sta::redirect_string_begin
+  set status [catch {read_spef $::env(TOP_SPEF)} message]
+  sta::redirect_string_end
+  if {$status} {
+    error "reading parasitics: $message"
+  }
+}
+set_disable_timing $clock_stops
 read_sdc $::env(SDC)
+unset_disable_timing $clock_stops
+foreach {name pin} [array get ::clock_arrival::chosen] {
+  puts "$check: reference [lindex [split $name ,] 0] [lindex [split $name ,] 1]"
+}
 
 # The bank's macros have only a typical view too. Their derate is in the
 # bank's SDC, which is not read here, so it is repeated.
