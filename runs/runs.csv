@@ -65,3 +65,8 @@ power-peak-1,both,power and IR (windows),-,-,-,-,-,-,-,"bench of 4b227b7 on the 
 netlist-sims-1,both,netlist simulations,-,-,-,-,-,-,-,"bist_netlist and scan_shift SCAN_EN=random on the final netlists of top-route-13 and the bank: both PASS (BIST 131 s, six runs, exactly the two planted macros fail; random scan_en 4,180 frames, 8,362 changes, 434 s); each FAILs on a planted defect (runs/netlist_sims.rst)"
 handoff-1,both,hand-off views,-,-,-,-,-,-,-,"first make handoff, on top-route-13 and the bank of bank-signoff-7: 990 s at 4 threads, every check passes, functional IR at 1.25 times power 1.669% top; each check FAILs on a bad input (runs/handoff_1.rst)"
 handoff-2,both,hand-off views,-,-,-,-,-,-,-,"make handoff on top-route-15 and the bank of bank-signoff-8 at 36753e4: 51 views in 981 s, view check, LEF, chains and IR maps pass; functional IR at 1.25 times power 1.775% top, 0.299% bank (runs/handoff_2.rst)"
+signoff-clean-1,both,final (sign-off),+7.8,0,+8.2,0,0,4724,38958,"clean make signoff of d1d2db8 from an empty build/ at 8 threads in 4 h 10 min: SIGNOFF PASS at prf_bank (setup +79.2 ps, hold +7.6 ps, 13.58 mW, IR 0.240%, 25,518 cells) and prf (setup +7.8 ps, hold +8.2 ps, 80.84 mW, IR 1.418%), recorded in 194ca6a; project checks 10 of 11 pass, flat_timing FAIL -12.3 ps from its reference over the banks' registers (runs/signoff_clean_1.rst)"
+flat-timing-fix-1,both,final (flat),+7.8,-,+7.5,-,-,-,-,"flat_timing with the reference chosen over the top's registers (flat_design.tcl after d1d2db8), on the files of signoff-clean-1: PASS, sign-off's reference at SS; shift_skew 62.6 ps unchanged; fails on a netlist with a context macro renamed (runs/signoff_clean_1.rst)"
+handoff-3,both,hand-off views,-,-,-,-,-,-,-,"make handoff on signoff-clean-1 at 194ca6a, tree clean: 51 views in 1,058 s, view check, LEF, chains and IR maps pass; functional IR at 1.25 times power 1.772% top, 0.299% bank (runs/signoff_clean_1.rst)"
+release-trial-1,both,final (sign-off --release),-,-,-,-,-,-,-,"signoff run --release -j 3 on the working build of top-route-15 and bank-signoff-8, before the clean run ended, to see the release bars: SIGNOFF PASS at prf_bank (29 passed) and prf (30 passed)"
+release-1,both,final (sign-off --release),+7.8,0,+8.2,0,0,4724,38958,"signoff run --release on the files of signoff-clean-1 with its record: SIGNOFF PASS at prf_bank (28 passed) and prf (29 passed), record within 2% (runs/signoff_clean_1.rst)"
