@@ -75,7 +75,7 @@ The script times the whole block in OpenSTA, with each bank's netlist in place o
 
 The top's SPEF is read before the SDC and again after it, and the bank's SPEF once for each bank instance after the SDC, with ``read_spef -path u_bank0`` and so on. The SPEFs are read after the SDC because a port load set after ``read_spef`` is not timed until the SPEF is read again, and the bank's only then because a session that read both levels' SPEFs twice gave the banks' first cells up to 538 ps of slew at SS, against under 320 ps with one read.
 
-The SDC counts the port budgets of func and bist from the register that ``at_mean_arrival clk`` picks, the one whose clock arrives nearest the mean arrival of the registers that the clock reaches. The specification counts them from the mean arrival at the port registers. At the top, in the flow and in sign-off, the banks and the macros are views, which the mean leaves out, so only the top's registers count. On the flat block the banks' 18,080 registers joined the mean, and on the clean build of ``runs/signoff_clean_1.rst`` the reference moved from ``g_port[5].reading_second`` to ``u_write_path/g_port[3].data[44]``, whose clock arrives 20 ps earlier at SS: every output path lost 20 ps against sign-off, and ``rd2_req_ready`` read -12.3 ps in flat timing where sign-off read +7.8 ps. The script therefore stops the clock at the first cells inside each bank and at the two context macros' clock pins while the SDC is read, with the top's SPEF already read as the flow and sign-off have it, and takes the stops off before any path is timed. It prints the reference pin of each clock, and fails if a bank's clock net or either context macro's clock pin is missing. On that build it then picks sign-off's reference and reads +7.8 ps at func SS. ``tests/cases/netlist_macro_renamed.sh NETLIST OUT`` renames the cell of ``u_ctx_ram1``, so that it links as an empty box; on the clean build's top netlist the check failed with ``expected the clock pins of two context macros, found 1``. A SPEF that ends between two nets reads without an error and leaves the nets after the cut without wires, so every driver of a load must then have parasitics. The drivers without parasitics are counted at the top and in each bank instance and printed for each corner. A driver that reaches no load has nothing to annotate and is not counted, such as a scan input of the top before its chains are stitched or one of the 430 dummy loads (``clkload*``) that the bank's clock tree leaves unconnected.
+The SDC counts the port budgets of func and bist from the register that ``at_mean_arrival clk`` picks, the one whose clock arrives nearest the mean arrival of the registers that the clock reaches. The specification counts them from the mean arrival at the port registers. At the top, in the flow and in sign-off, the banks and the macros are views, which the mean leaves out, so only the top's registers count. On the flat block the banks' 18,080 registers joined the mean, and on the clean build of ``runs/signoff_clean_1.rst`` the reference moved from ``g_port[5].reading_second`` to ``u_write_path/g_port[3].data[44]``, whose clock arrives 20 ps earlier at SS: every output path lost 20 ps against sign-off, and ``rd2_req_ready`` read -12.3 ps in flat timing where sign-off read +7.8 ps. The script therefore stops the clock at the first cells inside each bank and at the two context macros' clock pins while the SDC is read, with the top's SPEF already read as the flow and sign-off have it, and takes the stops off before any path is timed. It prints the reference pin of each clock, and fails if a bank's clock net is missing or reaches no cell inside the bank, if the two context macros' clock pins are not both found, or if a reference lies inside a bank. On that build it then picks sign-off's reference at SS and reads +7.8 ps at func SS, sign-off's figure. ``tests/cases/netlist_macro_renamed.sh NETLIST OUT`` renames the cell of ``u_ctx_ram1``, so that it links as an empty box; on the clean build's top netlist the check failed with ``expected the clock pins of two context macros, found 1``. ``tests/cases/bank_clock_cut.sh BANK_NETLIST OUT`` ties the cell inputs that the bank's ``clk`` drives to 0; on the clean build's bank netlist the check failed with ``u_bank0/clk reaches no cell inside u_bank0``. The test that no reference lies inside a bank guards the stops themselves; no input was found that makes it fail while the stops are in place, so it has not been seen to fail. A SPEF that ends between two nets reads without an error and leaves the nets after the cut without wires, so every driver of a load must then have parasitics. The drivers without parasitics are counted at the top and in each bank instance and printed for each corner. A driver that reaches no load has nothing to annotate and is not counted, such as a scan input of the top before its chains are stitched or one of the 430 dummy loads (``clkload*``) that the bank's clock tree leaves unconnected.
 
 Every pair of mode (``func``, ``bist``, ``shift``, ``capture``) and corner (SS, FF) is timed in a session of its own, four sessions at a time with one thread each. The script prints the worst setup and hold slack of each session in ps, the number of registers whose clock pin sees no rising clock edge and the number of pins over their slew limit, and writes the five worst paths of each path group to ``MODE_CORNER.max.rpt`` and ``MODE_CORNER.min.rpt`` and the pins over the slew limit to ``MODE_CORNER.slew.rpt``. The bank's timing view gives its input pins no transition limit, so a slow top net into a bank pin is seen only here, at the bank's first cell.
 

@@ -70,3 +70,4 @@ flat-timing-fix-1,both,final (flat),+7.8,-,+7.5,-,-,-,-,"flat_timing with the re
 handoff-3,both,hand-off views,-,-,-,-,-,-,-,"make handoff on signoff-clean-1 at 194ca6a, tree clean: 51 views in 1,058 s, view check, LEF, chains and IR maps pass; functional IR at 1.25 times power 1.772% top, 0.299% bank (runs/signoff_clean_1.rst)"
 release-trial-1,both,final (sign-off --release),-,-,-,-,-,-,-,"signoff run --release -j 3 on the working build of top-route-15 and bank-signoff-8, before the clean run ended, to see the release bars: SIGNOFF PASS at prf_bank (29 passed) and prf (30 passed)"
 release-1,both,final (sign-off --release),+7.8,0,+8.2,0,0,4724,38958,"signoff run --release on the files of signoff-clean-1 with its record: SIGNOFF PASS at prf_bank (28 passed) and prf (29 passed), record within 2% (runs/signoff_clean_1.rst)"
+flat-timing-fix-2,both,final (flat),+7.8,-,+7.5,-,-,-,-,"flat_timing tightened (each bank clock net must reach a cell, no reference inside a bank, one SPEF reader) on the files of signoff-clean-1: same eight figures, PASS; shift_skew 62.6 ps; fails on a bank netlist whose clk reaches no cell (tests/cases/bank_clock_cut.sh) and on a renamed context macro (runs/signoff_clean_1.rst)"

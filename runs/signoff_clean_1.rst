@@ -148,7 +148,7 @@ it picked ``g_port[5].reading_second``. In the flat session the banks'
 at the port registers, which are the top's, so the check was measuring
 against the wrong reference.
 
-The check (``flow/checks/flat_design.tcl``, after this run) now stops the
+The check (``flow/checks/flat_design.tcl``, commit 365797e) now stops the
 clock at the banks' first cells and at the context macros' clock pins while
 the SDC is read, with the top's SPEF read before it, as sign-off and the flow
 read theirs. It picks sign-off's reference at SS
@@ -170,6 +170,41 @@ second context macro links as an empty box
 
     flat_timing:   Error: flat_timing.tcl, 3 expected the clock pins of two context macros, found 1
     flat_timing: FAIL worst setup - ps, hold - ps, slew misses 0 at most, over 0 runs, clocks propagated
+
+Four versions of the correction were run on the run's files at func SS
+before that one, each in a session of its own; the record keeps them because
+they decided how the SPEFs are read:
+
+==========================================  ===================================  =================================
+version                                     reference at SS                      result
+==========================================  ===================================  =================================
+both levels' SPEFs read before and after    ``g_port[5].reading_second``         -114.8 ps, 1,976 pins over the
+the SDC                                                                          slew limit (up to 538 ps at the
+                                                                                 banks' first cells)
+both before, the top's again after          ``g_port[5].reading_second``         1,254 drivers without parasitics
+                                                                                 (1,246 at the top)
+no SPEF before the SDC                      ``g_port[5].addr[1]``                +9.0 ps (all eight sessions:
+                                                                                 PASS, hold +7.5 ps)
+the top's SPEF before, both after           ``g_port[5].reading_second``         +7.8 ps, sign-off's reference
+                                                                                 and figure; committed
+==========================================  ===================================  =================================
+
+A later commit tightened the check without changing what it times: each
+bank's clock net must reach a cell inside the bank, no chosen reference may
+lie inside a bank, and both SPEF reads go through one procedure. With it the
+eight sessions read the same figures again (below), ``shift_skew`` read 62.6
+ps, and a bank netlist whose ``clk`` reaches no cell
+(``tests/cases/bank_clock_cut.sh``) failed::
+
+    flat_timing:   Error: flat_timing.tcl, 3 u_bank0/clk reaches no cell inside u_bank0
+
+    flat_timing: func     SS            7.8       31.0          0          0
+    flat_timing: func     FF          212.3        8.2          0          0
+    flat_timing: PASS worst setup 7.8 ps, hold 7.5 ps, slew misses 0 at most, over 8 runs, clocks propagated
+
+The test that no reference lies inside a bank guards the stops; no input was
+found that makes it fail while they are in place, so it has not been seen to
+fail.
 
 This pass comes from the check as corrected, run by hand on the clean run's
 files. It was not part of one ``make signoff``, so a clean ``make signoff``
@@ -216,3 +251,9 @@ Both reports say ``"release": true`` and ``"verdict": "PASS"`` (signoff
 1.6d), and their ``record`` check found every main figure within 2% of the
 run's record (56 and 58 items). The bank's release ran on the clone before
 the record was committed, with the same recorded file in place.
+
+Before the clean run ended, ``signoff run --release -j 3`` was run once on
+the working build of ``runs/top_route_11.rst`` (route 15) and the bank of
+``bank-signoff-8``, to see the release bars early: SIGNOFF PASS at
+``prf_bank`` (29 passed) and ``prf`` (30 passed, ``record`` within 2% of the
+record of that time). That build is not the release.

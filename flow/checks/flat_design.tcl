@@ -44,39 +44,63 @@ foreach bank $bank_names {
   if {[llength $net] != 1} {
     error "no clock net $bank/clk"
   }
+  set stops {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     if {![get_property $pin is_hierarchical]} {
-      lappend clock_stops $pin
+      lappend stops $pin
     }
   }
+  if {[llength $stops] == 0} {
+    error "$bank/clk reaches no cell inside $bank"
+  }
+  lappend clock_stops {*}$stops
 }
 set macro_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeram7_64x256" *] -filter "name == clk"]
 if {[llength $macro_clocks] != 2} {
   error "expected the clock pins of two context macros, found [llength $macro_clocks]"
 }
 lappend clock_stops {*}$macro_clocks
-if {[llength $clock_stops] < [llength $bank_names] + 2} {
-  error "found [llength $clock_stops] clock pins to stop for [llength $bank_names] banks and two macros"
-}
 puts "$check: clock stopped at [llength $clock_stops] pins while the SDC chooses its reference registers"
+
+# Reads SPEF files, each given as {PATH FILE} (an empty PATH for the top),
+# and returns what the reader printed.
+proc read_parasitics {reads} {
+  sta::redirect_string_begin
+  set status [catch {
+    foreach {path file} $reads {
+      if {$path eq ""} {
+        read_spef $file
+      } else {
+        read_spef -path $path $file
+      }
+    }
+  } message]
+  set text [sta::redirect_string_end]
+  if {$status} {
+    error "reading parasitics: $message"
+  }
+  return $text
+}
 
 # As in the flow and in sign-off, the reference is chosen on extracted
 # arrivals: the top's SPEF is read before the SDC too. A bank's SPEF is read
 # only once, after it: with both levels read twice, the banks' first cells
 # saw up to 538 ps of slew at SS, against under 320 ps with one read.
 if {$::env(TOP_SPEF) ne ""} {
-  sta::redirect_string_begin
-  set status [catch {read_spef $::env(TOP_SPEF)} message]
-  sta::redirect_string_end
-  if {$status} {
-    error "reading parasitics: $message"
-  }
+  read_parasitics [list {} $::env(TOP_SPEF)]
 }
 set_disable_timing $clock_stops
 read_sdc $::env(SDC)
 unset_disable_timing $clock_stops
+# Every reference must be one of the top's registers.
 foreach {name pin} [array get ::clock_arrival::chosen] {
-  puts "$check: reference [lindex [split $name ,] 0] [lindex [split $name ,] 1]"
+  lassign [split $name ,] clock label
+  puts "$check: reference $clock $label"
+  foreach bank $bank_names {
+    if {[string match $bank/* $label]} {
+      error "the reference of $clock lies inside $bank: $label"
+    }
+  }
 }
 
 # The bank's macros have only a typical view too. Their derate is in the
@@ -87,17 +111,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 # Parasitics come after the SDC, because a port load set after read_spef is
 # not timed until the SPEF is read again.
 if {$::env(TOP_SPEF) ne ""} {
-  sta::redirect_string_begin
-  set status [catch {
-    read_spef $::env(TOP_SPEF)
-    foreach bank $bank_names {
-      read_spef -path $bank $::env(BANK_SPEF)
-    }
-  } message]
-  set text [sta::redirect_string_end]
-  if {$status} {
-    error "reading parasitics: $message"
+  set reads [list {} $::env(TOP_SPEF)]
+  foreach bank $bank_names {
+    lappend reads $bank $::env(BANK_SPEF)
   }
+  set text [read_parasitics $reads]
 
   # a name that the SPEF and the netlist spell differently leaves its net without parasitics
   set misses [regexp -all -inline -line {^.*not found.*$} $text]

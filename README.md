@@ -6,7 +6,7 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 The picture shows the top level routed to GDS by the clean `make signoff` of commit d1d2db8 (runs/signoff_clean_1.rst): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank is in doc/images/prf_bank_final.png.
 
-**Status: SIGNOFF PASS at both levels from one clean `make signoff`; one project check failed in that run.** `make signoff` ran on a fresh clone of commit d1d2db8 with an empty build/ and no stage stamp renewed, at 8 threads, in 4 h 10 min (runs/signoff_clean_1.rst). `signoff run signoff/prf_bank.toml` and `signoff run signoff/prf.toml` both end in SIGNOFF PASS and are recorded in runs/signoff.csv (commit 194ca6a), and `signoff run --release` passes at both levels on that run's files. Every project check of the run passed except `flat_timing`, which read -12.3 ps at SS on the output `rd2_req_ready` because it counted the port budgets from a reference chosen over the banks' registers too, 20 ps earlier than the port registers' mean that the specification and sign-off use. The check was corrected afterwards (`flow/checks/flat_design.tcl`) and passes on the same final files (setup +7.8 ps, hold +7.5 ps), but that pass is not part of one `make signoff`: a clean `make signoff` that passes every check has not run yet. `signoff/pending` is empty.
+**Status: SIGNOFF PASS at both levels from one clean `make signoff`; one project check failed in that run.** `make signoff` ran on a fresh clone of commit d1d2db8 with an empty build/ and no stage stamp renewed, at 8 threads, in 4 h 10 min (runs/signoff_clean_1.rst). `signoff run signoff/prf_bank.toml` and `signoff run signoff/prf.toml` both end in SIGNOFF PASS and are recorded in runs/signoff.csv (commit 194ca6a), and `signoff run --release` passes at both levels on that run's files. Every project check of the run passed except `flat_timing`, which read -12.3 ps at SS on the output `rd2_req_ready` because it counted the port budgets from a reference chosen over the banks' registers too, 20 ps earlier than the port registers' mean that the specification and sign-off use. The check was corrected afterwards (`flow/checks/flat_design.tcl`, commit 365797e and the one after it) and passes on the same final files (setup +7.8 ps, hold +7.5 ps), but that pass is not part of one `make signoff`: a clean `make signoff` that passes every check has not run yet. `signoff/pending` is empty.
 
 ## Release 1.0
 
@@ -18,7 +18,7 @@ Release 1.0 is the design of the clean `make signoff` of commit d1d2db8 (RTL of 
 
 ## Targets and measured results
 
-All figures are from the clean `make signoff` of commit d1d2db8 (runs/signoff_clean_1.rst, rows signoff-clean-1 and following in runs/runs.csv): sign-off of each level with `--record`, and the project's checks on the final files of both levels. The flat timing figure is from the corrected check on those files. Bench figures are from the bench of commit 4b227b7, which that commit holds.
+All figures are from the clean `make signoff` of commit d1d2db8 (runs/signoff_clean_1.rst, rows signoff-clean-1 and following in runs/runs.csv): sign-off of each level with `--record`, and the project's checks on the final files of both levels. The flat timing figures are from the corrected check of commits 365797e and the one after it, run on those files (flat-timing-fix-1 and flat-timing-fix-2 in runs/runs.csv). Bench figures are from the bench of commit 4b227b7, which that commit holds.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,7 +26,7 @@ All figures are from the clean `make signoff` of commit d1d2db8 (runs/signoff_cl
 | writes per cycle, spread evenly | at least 3.99 | 4.000 | bench `+test=workload` |
 | edge-to-edge read, no contention | at most 5 cycles | 4 | bench `+test=latency` |
 | checkpoint restore, no contention | at most 14 cycles | 13 | bench `+test=latency` |
-| setup, all modes, SS, 5% OCV | slack at least 0 | bank +79.2 ps (sign-off); top +7.8 ps in func and bist (output `rd2_req_ready`), +103.2 ps in shift, +401.8 ps in capture (sign-off); flat +7.8 ps (corrected check; -12.3 ps with the run's own check) | runs/signoff_clean_1.rst |
+| setup, all modes, SS, 5% OCV | slack at least 0 | bank +79.2 ps (sign-off); top +7.8 ps in func and bist (output `rd2_req_ready`), +103.2 ps in shift, +401.8 ps in capture (sign-off); flat +7.8 ps (corrected check after 365797e; -12.3 ps with the check of d1d2db8 in the run) | runs/signoff_clean_1.rst |
 | hold at SS and FF | slack at least 0 | bank +7.6 ps at FF (sign-off); top +8.2 ps at FF in every mode (sign-off); flat +7.5 ps at FF | runs/signoff_clean_1.rst |
 | port budgets (500/680/440 in, 560/440 out, scan 3.2 of 8 ns) | as stated | in the SDC of every mode; sign-off's `sdc` passes at both levels; scan_out keeps 100 ps of the core cycle in func and bist | runs/signoff_clean_1.rst |
 | capacitance and slew | the views' and the kit's limits | sign-off's `electrical` passes at both levels (top worst 19.7 fF of 23.0 fF, slew 0.29 of 0.32 ns); the ECO found no bank output over its 38 fF budget | runs/signoff_clean_1.rst |
