@@ -4,18 +4,37 @@ source flow/scripts/open.tcl
 # run on in the first round's session stopped in detailed routing on a pin
 # without an access point (DRT-1231) and its retry left 212 markers; the same
 # round started from the saved database routed to 0 (runs/top_route_6.rst).
+# A retry of the router in the round's own session fared the same in the
+# clean make signoff of a7360d4: the first round stopped on
+# u_swap_engine/swapin_data[97]$_DFFE_PP_/SE, and the second detailed_route
+# in that session ended with 193 markers (runs/signoff_clean_2.rst). So the
+# round now ends with the status 'retry' and the pin's net in
+# eco_reroute_nets.txt, and runs again from the same saved database in a new
+# process, where that net loses its wires with the round's own nets.
 set eco_rounds 4
+set eco_round_retries 3
 if {![info exists ::env(ECO_ROUND)]} {
-  file delete $build/eco_status.txt
+  file delete $build/eco_status.txt $build/eco_reroute_nets.txt
+  set retries 0
   for {set round 1} {$round <= $eco_rounds} {incr round} {
     exec env ECO_ROUND=$round openroad -no_init -no_splash -threads [ord::thread_count] \
       -exit flow/scripts/eco.tcl >@stdout 2>@stderr
     set file [open $build/eco_status.txt]
     set status [string trim [read $file]]
     close $file
-    if {$status ni {done more}} {
+    if {$status ni {done more retry}} {
       error "eco: round $round ended with the status '$status'"
     }
+    if {$status eq "retry"} {
+      incr retries
+      if {$retries > $eco_round_retries} {
+        error "eco: round $round stopped on a pin without an access point [expr {$retries}] times"
+      }
+      puts "eco: round $round runs again from its saved database (retry $retries)"
+      incr round -1
+      continue
+    }
+    set retries 0
     if {$status eq "done"} {
       break
     }
@@ -472,6 +491,19 @@ while 1 {
       }
     }
   }
+  # nets whose pins stopped an earlier attempt of this round (below)
+  if {[file exists $build/eco_reroute_nets.txt]} {
+    set file [open $build/eco_reroute_nets.txt]
+    foreach name [split [string trim [read $file]] "\n"] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        puts "eco: net $name of an earlier attempt is not in this round's database"
+        continue
+      }
+      dict set nets $name $net
+    }
+    close $file
+  }
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -485,33 +517,27 @@ while 1 {
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
   # The router can stop on a pin beside a new cell that has lost its access
-  # point (DRT-1231), on a net the ECO did not touch. That net and the
-  # round's nets lose their wires and are routed again.
-  for {set attempt 1} {1} {incr attempt} {
-    # The top's routing kept 38 markers through its later iterations, and an
-    # ECO's router would work on them again, so it gets a few iterations.
-    utl::teeStringBegin
-    set status [catch {detailed_route -output_drc $build/reports/eco_route.drc -verbose 1 -droute_end_iter 8} message]
-    set text [utl::teeStringEnd]
-    if {!$status} {
-      break
-    }
-    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+  # point (DRT-1231), on a net the ECO did not touch. The round then ends, and
+  # runs again in a new process with that net's wires destroyed too (above).
+  # The top's routing kept 38 markers through its later iterations, and an
+  # ECO's router would work on them again, so it gets a few iterations.
+  utl::teeStringBegin
+  set status [catch {detailed_route -output_drc $build/reports/eco_route.drc -verbose 1 -droute_end_iter 8} message]
+  set text [utl::teeStringEnd]
+  if {$status} {
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
       error "eco: detailed routing stopped: $message"
     }
     # the router prints the database's own name, brackets escaped
     set net [[database_iterm $pin_name] getNet]
-    puts "eco: $pin_name has no access point, net [$net getName] and the round's nets routed again"
-    global_route -start_incremental
-    dict set nets [$net getName] $net
-    dict for {name each} $nets {
-      set wire [$each getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
+    puts "eco: $pin_name has no access point; round $round runs again with net [$net getName] routed again too"
+    set file [open $build/eco_reroute_nets.txt a]
+    puts $file [$net getName]
+    close $file
+    eco_status retry
+    exit
   }
+  file delete $build/eco_reroute_nets.txt
   set markers [regexp -all -line {^\s*violation type:} [read [set drc [open $build/reports/eco_route.drc]]]]
   close $drc
   set routed [regexp -all -line {^\s*violation type:} [read [set drc [open $build/reports/detailed_route.drc]]]]
