@@ -131,11 +131,26 @@ stage's environment). The first round repeated the run's repair exactly
     eco: round 3, setup misses 0, hold misses 0, 0 slew and 0 capacitance misses at the limits, 2 inputs under the port hold margin
     eco: round 3, 2 cells added or resized, 4 nets routed again
 
+    eco: 0 violations after routing, 0 before
+    eco ss: setup 12.3 ps, hold 31.5 ps
+    eco ff: setup 231.5 ps, hold 6.6 ps
+
 The retried round routed to 0 markers in four iterations (3,720, 194, 108,
-0), and so did the second round. The figures are the flow's two-corner
-session on the flow's own extraction, not sign-off's. When this record was
-written the third round was still routing, and the top's fill, final stage
-and sign-off had not run on this database.
+0), and so did the second and third rounds; the stage ended after the third.
+These figures are the flow's two-corner session on the flow's own
+extraction. The fill and final stages were then run by hand the same way
+(3 min 21 s), and ``signoff run signoff/prf.toml -j 8`` on the copy::
+
+    SIGNOFF FAIL prf (not signed off): 27 passed; failed: levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup is +12.3 ps at SS and hold +8.2 ps at FF in sign-off, and ``slack``,
+``electrical``, ``drc``, ``lvs``, ``routing`` and the other checks pass
+(39,063 placed cells). The two failures come from the copy, not the design:
+the bank's sign-off folder (``build/signoff/prf_bank``) was not copied, so
+``levels`` found no run that judged the bank's GDS, and the top's power
+left out the four banks (26.55 mW against the record's 80.84 mW, which
+fails ``record``; the bank's own run read 13.58 mW each). The IR drop of
+that run (1.188%) lacks the banks' power too and is not a sign-off figure.
 
 Open
 ----
@@ -146,7 +161,6 @@ Open
   adds about 25 minutes.
 - The limit of four attempts of a round has not been reached in any run.
 - The two inputs under the ECO's port hold margin in round 2 got a delay
-  buffer each and were still under it in round 3, which added one more
-  each; the stage allows four rounds.
+  buffer each, and round 3 added one more each before the stage ended.
 - The flow's layout does not repeat exactly (``optimize_mirroring``, above),
   so the next run's figures will not be this run's or the first run's.

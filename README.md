@@ -6,7 +6,7 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 The picture shows the top level routed to GDS by the clean `make signoff` of commit d1d2db8 (runs/signoff_clean_1.rst): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank is in doc/images/prf_bank_final.png.
 
-**Status: SIGNOFF PASS at both levels from one clean `make signoff`; one project check failed in that run.** `make signoff` ran on a fresh clone of commit d1d2db8 with an empty build/ and no stage stamp renewed, at 8 threads, in 4 h 10 min (runs/signoff_clean_1.rst). `signoff run signoff/prf_bank.toml` and `signoff run signoff/prf.toml` both end in SIGNOFF PASS and are recorded in runs/signoff.csv (commit 194ca6a), and `signoff run --release` passes at both levels on that run's files. Every project check of the run passed except `flat_timing`, which read -12.3 ps at SS on the output `rd2_req_ready` because it counted the port budgets from a reference chosen over the banks' registers too, 20 ps earlier than the port registers' mean that the specification and sign-off use. The check was corrected afterwards (`flow/checks/flat_design.tcl`, commit 365797e and the one after it) and passes on the same final files (setup +7.8 ps, hold +7.5 ps), but that pass is not part of one `make signoff`: a clean `make signoff` that passes every check has not run yet. A second clean `make signoff`, of commit a7360d4 with that correction, passed the bank's sign-off (setup +77.0 ps, hold +8.0 ps) and stopped in the top's ECO, whose retry of the router inside one session left 193 routing markers after a pin lost its access point (runs/signoff_clean_2.rst). The ECO now runs such a round again in a new process; on that run's top it then routed to 0 markers. `signoff/pending` is empty.
+**Status: SIGNOFF PASS at both levels from one clean `make signoff`; one project check failed in that run.** `make signoff` ran on a fresh clone of commit d1d2db8 with an empty build/ and no stage stamp renewed, at 8 threads, in 4 h 10 min (runs/signoff_clean_1.rst). `signoff run signoff/prf_bank.toml` and `signoff run signoff/prf.toml` both end in SIGNOFF PASS and are recorded in runs/signoff.csv (commit 194ca6a), and `signoff run --release` passes at both levels on that run's files. Every project check of the run passed except `flat_timing`, which read -12.3 ps at SS on the output `rd2_req_ready` because it counted the port budgets from a reference chosen over the banks' registers too, 20 ps earlier than the port registers' mean that the specification and sign-off use. The check was corrected afterwards (`flow/checks/flat_design.tcl`, commit 365797e and the one after it) and passes on the same final files (setup +7.8 ps, hold +7.5 ps), but that pass is not part of one `make signoff`: a clean `make signoff` that passes every check has not run yet. A second clean `make signoff`, of commit a7360d4 with that correction, passed the bank's sign-off (setup +77.0 ps, hold +8.0 ps) and stopped in the top's ECO, whose retry of the router inside one session left 193 routing markers after a pin lost its access point (runs/signoff_clean_2.rst). The ECO now runs such a round again in a new process; on a copy of that run's top it then routed to 0 markers, and sign-off of the copy read setup +12.3 ps and hold +8.2 ps (its `levels` and `record` failed because the copy lacked the bank's sign-off folder). `signoff/pending` is empty.
 
 ## Release 1.0
 
