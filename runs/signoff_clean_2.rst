@@ -152,6 +152,20 @@ left out the four banks (26.55 mW against the record's 80.84 mW, which
 fails ``record``; the bank's own run read 13.58 mW each). The IR drop of
 that run (1.188%) lacks the banks' power too and is not a sign-off figure.
 
+Pictures
+--------
+
+The routed bank of this run (``build/prf_bank/final.png`` of the run):
+
+.. image:: ../doc/images/signoff_clean_2_prf_bank_final.png
+
+The top of the copy after the corrected ECO, fill and final stage, drawn by
+``flow/scripts/layout_boxes.tcl`` and ``layout_picture.py`` as ``make``
+draws ``build/prf/final.png``. It is not the run's own top, which never
+reached its final stage:
+
+.. image:: ../doc/images/signoff_clean_2_prf_copy_final.png
+
 Open
 ----
 

@@ -28,7 +28,7 @@ if {![info exists ::env(ECO_ROUND)]} {
     if {$status eq "retry"} {
       incr retries
       if {$retries > $eco_round_retries} {
-        error "eco: round $round stopped on a pin without an access point [expr {$retries}] times"
+        error "eco: round $round stopped on a pin without an access point $retries times"
       }
       puts "eco: round $round runs again from its saved database (retry $retries)"
       incr round -1
