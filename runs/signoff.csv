@@ -41,20 +41,20 @@ prf,bench_scan_frame_cycles,228
 prf,bench_test_mode_samples,382
 prf,bench_unchecked_reads,2292
 prf,bench_writes_per_cycle,4
-prf,cell_area_um2,4724.12
+prf,cell_area_um2,4720.6
 prf,core_area_um2,62063.2
 prf,die_area_um2,64763.2
 prf,excepted_endpoints,11955
 prf,exceptions,17
-prf,hold_slack_ns,0.008214
+prf,hold_slack_ns,0.008237
 prf,max_delays_ns,2.85
 prf,multicycles,17
 prf,period_ns,1.25
-prf,power_mw,80.8404
-prf,setup_slack_ns,0.00775
+prf,power_mw,80.877
+prf,setup_slack_ns,0.012331
 prf,synth_cells,33179
 prf,timed_endpoints,34085
-prf,wire_length_um,621854
+prf,wire_length_um,617846
 prf_bank,bench_bist_cycles,649
 prf_bank,bench_checked_reads,19572
 prf_bank,bench_cycles,2956
@@ -97,15 +97,15 @@ prf_bank,bench_scan_frame_cycles,228
 prf_bank,bench_test_mode_samples,382
 prf_bank,bench_unchecked_reads,2292
 prf_bank,bench_writes_per_cycle,4
-prf_bank,cell_area_um2,3610.17
+prf_bank,cell_area_um2,3615.75
 prf_bank,core_area_um2,6617.42
 prf_bank,die_area_um2,7353.42
 prf_bank,excepted_endpoints,0
 prf_bank,exceptions,3
-prf_bank,hold_slack_ns,0.00755
+prf_bank,hold_slack_ns,0.007995
 prf_bank,period_ns,1.25
-prf_bank,power_mw,13.5783
-prf_bank,setup_slack_ns,0.079165
+prf_bank,power_mw,13.5807
+prf_bank,setup_slack_ns,0.077048
 prf_bank,synth_cells,22482
 prf_bank,timed_endpoints,42431
 prf_bank,wire_length_um,213453
