@@ -73,3 +73,6 @@ release-1,both,final (sign-off --release),+7.8,0,+8.2,0,0,4724,38958,"signoff ru
 flat-timing-fix-2,both,final (flat),+7.8,-,+7.5,-,-,-,-,"flat_timing tightened (each bank clock net must reach a cell, no reference inside a bank, one SPEF reader) on the files of signoff-clean-1: same eight figures, PASS; shift_skew 62.6 ps; fails on a bank netlist whose clk reaches no cell (tests/cases/bank_clock_cut.sh) and on a renamed context macro (runs/signoff_clean_1.rst)"
 signoff-clean-2,both,top ECO (stopped),-36.4,-,-31.1,0,193,-,-,"clean make signoff of a7360d4 from an empty build/ at 8 threads: bank SIGNOFF PASS (setup +77.0 ps, hold +8.0 ps, 13.58 mW, IR 0.239%, 25,584 cells; --release also PASS, record 56 of 56 within 2%); the top's ECO round 1 met DRT-1231 on u_swap_engine/swapin_data[97] SE, its in-session router retry left 193 markers and the stage stopped; top not signed off, project checks not run; layout differs from signoff-clean-1 from the bank's optimize_mirroring on (runs/signoff_clean_2.rst)"
 eco-retry-1,prf,final (sign-off on a copy),+12.3,0,+8.2,0,0,-,39063,"eco.tcl that runs a round again in a new process after DRT-1231, by hand on a copy of signoff-clean-2's top build: round 1 stopped on the same pin, ran again with net11503 routed too and routed to 0 markers; rounds 2 and 3 to 0 (flow: +12.3 ps SS, +6.6 ps FF); fill and final by hand; signoff run: 27 passed, setup +12.3 ps, hold +8.2 ps, failed levels and record because the copy lacked the bank's sign-off folder (top power 26.55 mW without the banks) (runs/signoff_clean_2.rst)"
+signoff-clean-3,both,final (sign-off),+12.3,0,+8.2,0,0,4721,39063,"clean make signoff of 55702fa from an empty build/ at 8 threads in 4 h 36 min: 16 steps passed, 0 failed; SIGNOFF PASS at prf_bank (setup +77.0 ps, hold +8.0 ps, 13.58 mW, IR 0.239%, 25,584 cells) and prf (setup +12.3 ps, hold +8.2 ps, 80.88 mW, IR 1.417%), recorded in c338080; every project check passed (flat timing +10.3 ps, +7.3 ps; shift skew 70.8 ps); the top's ECO round 1 met DRT-1231 and ran again in a new process to 0 markers; same layout as signoff-clean-2 (runs/signoff_clean_3.rst)"
+handoff-4,both,hand-off views,-,-,-,-,-,-,-,"make handoff on signoff-clean-3 at c338080, tree clean: 51 views in 1,029 s, view check (clock-to-output up to 27.4 ps, 4.4%, early at SS), LEF, chains and IR maps pass; functional IR at 1.25 times power 1.772% top, 0.299% bank (runs/signoff_clean_3.rst)"
+release-2,both,final (sign-off --release),+12.3,0,+8.2,0,0,4721,39063,"signoff run --release on the files of signoff-clean-3 with its record: SIGNOFF PASS at prf_bank (28 passed) and prf (29 passed), record within 2% (56 and 58 items) (runs/signoff_clean_3.rst)"

@@ -236,9 +236,10 @@ bank   functional  0.299%    0.281%    0.75%
 bank   shift       0.054%    0.057%    0.75%
 =====  ==========  ========  ========  ======
 
-The committed IR pictures in ``doc/images/`` (``make handoff-pictures``)
-and the layout pictures ``doc/images/prf_final.png`` and
-``prf_bank_final.png`` come from this run.
+The IR pictures in ``doc/images/`` (``make handoff-pictures``) came from
+this run until those of ``runs/signoff_clean_3.rst`` replaced them; the
+layout pictures ``doc/images/prf_final.png`` and ``prf_bank_final.png`` come
+from this run.
 
 ``signoff run --release`` at both levels, on the run's final files with its
 record in place (``--out build/signoff/release_prf_bank`` and
