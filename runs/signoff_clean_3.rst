@@ -118,8 +118,11 @@ time that path ran inside ``make signoff``::
     eco ff: setup 231.5 ps, hold 6.6 ps
 
 These are the flow's two-corner session figures; sign-off read +12.3 ps and
-+8.2 ps. The retry made the top's layout about 36 minutes longer than in
-the first clean run (8,436 s against 6,245 s, with a third round as well).
++8.2 ps. The top's ECO stage took 4,668 s, against 2,575 s in the first
+clean run. The attempt that stopped took about 20 minutes of it (the repair,
+global route and two router iterations of 6.8 minutes each, read from the
+stage's log); the first clean run had no retry and no third round. The
+top's layout as a whole took 8,436 s, against 6,245 s.
 
 Project checks
 --------------

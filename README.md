@@ -62,7 +62,7 @@ RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is t
 - Hold at FF keeps +8.0 ps in the bank and +8.2 ps at the top in sign-off, and +7.3 ps in flat timing (runs/signoff_clean_3.rst).
 - Flat setup at SS reads 2.0 ps below sign-off's at the top (+10.3 against +12.3 ps); the difference was not looked into.
 - At FF the corrected flat check picks a reference register next to sign-off's (`g_port[0].data[52]` against `g_port[0].data[31]` in the first clean run), not the same one.
-- The ECO's limit of four attempts of a round has not been reached in any run; a round that stops on DRT-1231 adds about 25 minutes.
+- The ECO's limit of four attempts of a round has not been reached in any run; a round that stops on DRT-1231 added about 20 minutes in runs/signoff_clean_3.rst.
 - The bank's ECO spends about 40 minutes of router passes over the whole bank for a few dozen changed cells.
 
 ## Using the repository
