@@ -76,3 +76,4 @@ eco-retry-1,prf,final (sign-off on a copy),+12.3,0,+8.2,0,0,-,39063,"eco.tcl tha
 signoff-clean-3,both,final (sign-off),+12.3,0,+8.2,0,0,4721,39063,"clean make signoff of 55702fa from an empty build/ at 8 threads in 4 h 36 min: 16 steps passed, 0 failed; SIGNOFF PASS at prf_bank (setup +77.0 ps, hold +8.0 ps, 13.58 mW, IR 0.239%, 25,584 cells) and prf (setup +12.3 ps, hold +8.2 ps, 80.88 mW, IR 1.417%), recorded in c338080; every project check passed (flat timing +10.3 ps, +7.3 ps; shift skew 70.8 ps); the top's ECO round 1 met DRT-1231 and ran again in a new process to 0 markers; same layout as signoff-clean-2 (runs/signoff_clean_3.rst)"
 handoff-4,both,hand-off views,-,-,-,-,-,-,-,"make handoff on signoff-clean-3 at c338080, tree clean: 51 views in 1,029 s, view check (clock-to-output up to 27.4 ps, 4.4%, early at SS), LEF, chains and IR maps pass; functional IR at 1.25 times power 1.772% top, 0.299% bank (runs/signoff_clean_3.rst)"
 release-2,both,final (sign-off --release),+12.3,0,+8.2,0,0,4721,39063,"signoff run --release on the files of signoff-clean-3 with its record: SIGNOFF PASS at prf_bank (28 passed) and prf (29 passed), record within 2% (56 and 58 items) (runs/signoff_clean_3.rst)"
+rebuild-1,both,final (sign-off),+5.4,-,+1.5,0,0,-,-,"clean make signoff of 2d52207 (release 1.1) from an empty build/ at 8 threads in 5 h 44 min: 14 steps passed, 2 failed; bank SIGNOFF PASS (setup +82.0 ps, hold +1.5 ps); prf SIGNOFF FAIL on clocks (ready_enable 73.6 ps after the port mean, limit 62.5 ps), setup +5.4 ps, hold +8.2 ps; shift_skew failed (106.5 ps); flat timing +5.6 ps, +1.5 ps; bank mirrored 7,766 cells against 7,765 in release 1.1, so the layout differed (runs/rebuild_release_1_1.rst)"

@@ -6,12 +6,13 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 The picture shows the top level routed to GDS by the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank of that run is in doc/images/signoff_clean_2_prf_bank_final.png (the same picture as in the second clean run).
 
-**Status: signed off. One clean `make signoff`, of commit 55702fa, gave SIGNOFF PASS at `prf_bank` and at `prf` and passed every project check (16 steps passed, 0 failed), from a fresh clone with an empty build/ at 8 threads in 4 h 36 min (runs/signoff_clean_3.rst).** Both sign-offs are recorded in runs/signoff.csv (commit c338080). Sign-off read setup +77.0 ps at SS and hold +8.0 ps at FF in the bank, and setup +12.3 ps and hold +8.2 ps at the top; flat timing across the hierarchy read +10.3 ps and +7.3 ps. The top's ECO met a pin without an access point in its first round and ran that round again in a new process, which routed to 0 markers. The earlier clean runs are runs/signoff_clean_1.rst (both sign-offs passed, `flat_timing` failed on its own reference, since corrected) and runs/signoff_clean_2.rst (stopped in the top's ECO, since corrected). `signoff/pending` is empty.
+**Status: release 1.1 does not rebuild. A clean `make signoff` of its commit 2d52207, from a fresh clone with an empty build/ at 8 threads, failed at the top after 5 h 44 min: sign-off's `clocks` (port register `ready_enable` 73.6 ps after the mean, against 62.5 ps) and the project's `shift_skew` (106.5 ps, against 100 ps), on a layout that differed from the release's from the bank's detailed placement on (runs/rebuild_release_1_1.rst).** The bank passed sign-off in that run, with hold at +1.5 ps at FF. Release 1.2 is to replace release 1.1 once two clean runs of one commit give the same layout and pass inside the flow's guard bands; until then release 1.1 is the last signed-off design, from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst), which gave SIGNOFF PASS at `prf_bank` (setup +77.0 ps at SS, hold +8.0 ps at FF) and `prf` (setup +12.3 ps, hold +8.2 ps) and passed every project check in 4 h 36 min. Both sign-offs are recorded in runs/signoff.csv (commit c338080). The earlier clean runs are runs/signoff_clean_1.rst and runs/signoff_clean_2.rst. `signoff/pending` is empty.
 
 ## Release 1.1
 
 Release 1.1 is the design of the clean `make signoff` of commit 55702fa (RTL of commit 13bde17, flow and constraints of commit 55702fa), with its sign-off record in commit c338080 and its hand-off views built from it at commit c338080 with a clean tree (runs/signoff_clean_3.rst). Every step of that run passed, both sign-offs and every project check, and `signoff run --release` passes at both levels on its files (record within 2%: 56 and 58 items). The figures below are from that run. Open items of the release:
 
+- A clean rebuild of the release's commit (2d52207) did not repeat its layout and failed sign-off at the top (`clocks`) and the project's `shift_skew` (runs/rebuild_release_1_1.rst).
 - Hold at FF is +8.2 ps at the top and +8.0 ps in the bank in sign-off; flat hold is +7.3 ps in shift and capture at FF.
 - The hand-off SPEF is one nominal corner (the kit's extraction rules hold one).
 
