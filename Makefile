@@ -4,7 +4,7 @@ BANK := $(BUILD)/prf_bank
 TOP := $(BUILD)/prf
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: ci pictures all synth-bank place-bank stitch-bank route-bank views-bank check-bank synth-top place-top stitch-top route-top check-top band-tracks ci-flow signoff clean
+.PHONY: ci compare-builds pictures all synth-bank place-bank stitch-bank route-bank views-bank check-bank synth-top place-top stitch-top route-top check-top band-tracks ci-flow signoff clean
 
 all: check-bank check-top
 
@@ -159,6 +159,11 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/scripts/layout_boxes.tcl flow/scripts/layout
 	@ODB=$< BOXES=$(BUILD)/$*.boxes $(OPENROAD) flow/scripts/layout_boxes.tcl > $(BUILD)/$*.picture.log
 	@klayout -zz -r flow/scripts/layout_picture.py -rd boxes=$(BUILD)/$*.boxes -rd png=$@ \
 	  -rd width=$(if $(findstring prf_bank/,$*),450,900) >> $(BUILD)/$*.picture.log
+
+# each stage of both levels against another build folder, by DEF, netlist and SPEF
+compare-builds:
+	@test -n "$(OTHER)" || { echo "compare-builds: give OTHER=BUILD_FOLDER"; exit 1; }
+	@python3 flow/scripts/compare_builds.py $(BUILD) $(OTHER)
 
 # everything that CI runs, with a closing count of passed and failed steps
 ci:
