@@ -32,7 +32,7 @@ define stage_rule
 $(BUILD)/$(1)/$(2).odb: $(4) $$(VIEWS_$(1)) FORCE
 	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) \
 	  $$(STAGE) $(BUILD)/$(1)/stamps/$(2).sha256 --log $(BUILD)/$(1)/logs/$(2).log \
-	  --inputs $(4) flow/scripts/$(3).tcl flow/scripts/open.tcl flow/$(1)/settings.tcl $$(VIEWS_$(1)) $(5) \
+	  --inputs $(4) flow/scripts/$(3).tcl flow/scripts/open.tcl flow/$(1)/settings.tcl flow/guard_bands.tcl $$(VIEWS_$(1)) $(5) \
 	  --outputs $$@ $(6) \
 	  -- $$(OPENROAD) flow/scripts/$(3).tcl
 endef

@@ -85,8 +85,10 @@ set block [ord::get_db_block]
 # repair_design runs in every round with a 20% slew margin; a round routes
 # again only if it or the timing repair changed a cell.
 set slew_margin 20
-# hold margin on extracted parasitics, in ps
-set eco_hold_margin 8
+# Repair aims a few ps past the guard bands, since the router's new wires
+# take some of it back.
+set eco_setup_margin [expr {$guard_setup + 5}]
+set eco_hold_margin [expr {$guard_hold + 4}]
 # buffer for the loads over the slew limit
 set eco_slew_buffer BUFx4_ASAP7_75t_R
 
@@ -176,10 +178,18 @@ proc centre {iterms} {
 if {![info exists eco_port_clock_nets]} {
   set eco_port_clock_nets {}
 }
+# slack under the guard bands, in ps
+proc setup_short {} {
+  expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < $::guard_setup}
+}
+proc hold_short {} {
+  expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < $::guard_hold}
+}
+
 # one pass, which the breaks below leave early
 while 1 {
-  set setup_misses [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
-  set hold_misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0}]
+  set setup_misses [setup_short]
+  set hold_misses [hold_short]
   set slew_misses [sta::max_slew_violation_count]
   # The bank views' 40 fF output limit counts too: on the top of
   # runs/top_route_8.rst the second round began with 6 capacitance misses,
@@ -391,7 +401,7 @@ while 1 {
   if {$setup_misses} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set_dont_use_cells
-    repair_timing -setup -setup_margin 10 -skip_last_gasp
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   }
   if {$setup_misses || $hold_misses} {
@@ -558,8 +568,8 @@ while 1 {
   read_clocked_constraints [list read_extracted_parasitics $spef]
   limit_data_slew
   report_timing_summary eco_round$round
-  set setup_misses [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < 0}]
-  set hold_misses [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < 0}]
+  set setup_misses [setup_short]
+  set hold_misses [hold_short]
   if {$round < $eco_rounds && ($setup_misses || $hold_misses || [sta::max_slew_violation_count] > 0
       || [llength [capacitance_misses]] > 0 || [port_hold_short] > 0)} {
     eco_status more
@@ -573,4 +583,11 @@ if {$round == 1 && ![info exists saved]} {
   file copy -force $spef $build/eco.spef
 }
 report_timing_summary eco
+if {[setup_short] || [hold_short]} {
+  report_checks -path_delay min_max -group_path_count 1 -format end
+  error [format "eco: setup %.1f ps or hold %.1f ps under the guard bands of %s and %s ps" \
+    [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max])}] \
+    [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}] \
+    $guard_setup $guard_hold]
+}
 eco_status done

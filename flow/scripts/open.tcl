@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 source flow/$level/settings.tcl
+source flow/guard_bands.tcl
 
 # One corner, or several as scenes named in lower case. Repair after the
 # tree loads SS and FF together, so setup and hold are fixed in one pass.
