@@ -43,8 +43,10 @@ BANK_VIEWS := $(BANK)/views/prf_bank.lef $(BANK)/views/prf_bank_ss.lib $(BANK)/v
 
 # the top reads the bank's views in every stage
 VIEWS_prf := $(BANK_VIEWS)
-# the tree and global routing balance the banks' clock pins on their latencies
-BANK_CLOCKS := flow/scripts/bank_clocks.tcl $(BANK)/views/prf_bank_ss_latency.txt $(BANK)/views/prf_bank_ff_latency.txt
+# the tree and global routing balance the banks' clock pins on their latencies,
+# and the clock guard counts them into the banks' shift groups
+BANK_LATENCY := $(BANK)/views/prf_bank_ss_latency.txt $(BANK)/views/prf_bank_ff_latency.txt
+BANK_CLOCKS := flow/scripts/bank_clocks.tcl $(BANK_LATENCY)
 
 $(eval $(call synth_rules,prf_bank,$(RTL)))
 $(eval $(call synth_rules,prf,$(RTL)))
@@ -58,11 +60,11 @@ $(eval $(call stage_rule,prf_bank,pdn,pdn_bank,$(BANK)/tap.odb,))
 $(eval $(call stage_rule,prf_bank,global_place,global_place,$(BANK)/pdn.odb,$(SDC_prf_bank)))
 $(eval $(call stage_rule,prf_bank,resize,resize,$(BANK)/global_place.odb,$(SDC_prf_bank)))
 $(eval $(call stage_rule,prf_bank,placed,detail_place,$(BANK)/resize.odb,$(SDC_prf_bank)))
-$(eval $(call stage_rule,prf_bank,cts,cts,$(BANK)/placed.odb,$(SDC_prf_bank)))
+$(eval $(call stage_rule,prf_bank,cts,cts,$(BANK)/placed.odb,$(SDC_prf_bank) flow/scripts/clock_guard.tcl))
 $(eval $(call stage_rule,prf_bank,stitch,scan_stitch,$(BANK)/cts.odb,$(SDC_prf_bank),$(BANK)/scan_chains.txt))
 $(eval $(call stage_rule,prf_bank,global_route,global_route,$(BANK)/stitch.odb,$(SDC_prf_bank)))
 $(eval $(call stage_rule,prf_bank,detailed_route,detailed_route,$(BANK)/global_route.odb,$(SDC_prf_bank)))
-$(eval $(call stage_rule,prf_bank,eco,eco,$(BANK)/detailed_route.odb,$(SDC_prf_bank),$(BANK)/eco.spef))
+$(eval $(call stage_rule,prf_bank,eco,eco,$(BANK)/detailed_route.odb,$(SDC_prf_bank) flow/scripts/clock_guard.tcl,$(BANK)/eco.spef))
 $(eval $(call stage_rule,prf_bank,fill,fill,$(BANK)/eco.odb,))
 $(eval $(call stage_rule,prf_bank,final,final,$(BANK)/fill.odb,flow/scripts/def_tails.py,$(BANK)/final.gds $(BANK)/final.spef $(BANK)/final.v))
 
@@ -75,11 +77,11 @@ $(eval $(call stage_rule,prf,pdn,pdn_top,$(TOP)/tap.odb,))
 $(eval $(call stage_rule,prf,global_place,global_place,$(TOP)/pdn.odb,$(SDC_prf)))
 $(eval $(call stage_rule,prf,resize,resize,$(TOP)/global_place.odb,$(SDC_prf)))
 $(eval $(call stage_rule,prf,placed,detail_place,$(TOP)/resize.odb,$(SDC_prf)))
-$(eval $(call stage_rule,prf,cts,cts_top,$(TOP)/placed.odb,$(SDC_prf) $(BANK_CLOCKS)))
+$(eval $(call stage_rule,prf,cts,cts_top,$(TOP)/placed.odb,$(SDC_prf) $(BANK_CLOCKS) flow/scripts/clock_guard.tcl))
 $(eval $(call stage_rule,prf,stitch,scan_stitch,$(TOP)/cts.odb,$(SDC_prf) flow/scripts/bank_clocks.tcl,$(TOP)/scan_chains.txt))
 $(eval $(call stage_rule,prf,global_route,global_route,$(TOP)/stitch.odb,$(SDC_prf) $(BANK_CLOCKS)))
 $(eval $(call stage_rule,prf,detailed_route,detailed_route,$(TOP)/global_route.odb,$(SDC_prf)))
-$(eval $(call stage_rule,prf,eco,eco,$(TOP)/detailed_route.odb,$(SDC_prf),$(TOP)/eco.spef))
+$(eval $(call stage_rule,prf,eco,eco,$(TOP)/detailed_route.odb,$(SDC_prf) $(BANK_LATENCY) flow/scripts/clock_guard.tcl,$(TOP)/eco.spef))
 $(eval $(call stage_rule,prf,fill,fill,$(TOP)/eco.odb,))
 $(eval $(call stage_rule,prf,final,final,$(TOP)/fill.odb,$(BANK)/views/prf_bank.gds flow/scripts/def_tails.py,$(TOP)/final.gds $(TOP)/final.spef $(TOP)/final.v))
 

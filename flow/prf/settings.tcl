@@ -81,6 +81,9 @@ set bank_clock_step 25
 set early_clock_registers {u_cmd_unit/hold_young_reads* u_cmd_unit/hold_young_writes*}
 set setup_margin 20
 set hold_margin 12
+# The clock guard takes its port registers from every port but these, which
+# are not timed on clk.
+set guard_skipped_ports {clk test_clk rst_n test_rst_n test_mode scan_en scan_in* scan_out* scan_frame}
 
 # routing stops short of detailed routing on overflow or on slack below these, in ps
 # Global routing read -64.9 ps on swapin_valid into u_bank0, through a 204 um
@@ -115,9 +118,9 @@ set eco_data_slew_limit 320
 # the router took some 30 um around the rows of bank pins, read 87 to 96 ps
 # at TT and 102 to 110 ps at SS, and no register within the limit at TT read
 # more than 72 ps at SS. The ECO gives registers over this slew at SS, in
-# ps, a leaf buffer of their own.
+# ps, a leaf buffer of their own, one of these cells.
 set eco_clock_slew_limit 85
-set eco_clock_buffer BUFx8_ASAP7_75t_L
+set eco_clock_split_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Flat timing judges the inputs' hold against the mean clock arrival over
 # both levels' registers, which lay 8.9 ps before the top's own at FF on the
 # top of runs/top_route_9.rst, and read -2.8 ps of hold from wr1_data and

@@ -44,6 +44,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 20
 set hold_margin 12
+# The clock guard takes its port registers from every port but these, which
+# are not timed on clk.
+set guard_skipped_ports {clk scan_en}
 
 # routing stops short of detailed routing on overflow or on slack below these, in ps
 set route_setup_floor -62

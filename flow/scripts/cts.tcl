@@ -1,4 +1,5 @@
 source flow/scripts/open.tcl
+source flow/scripts/clock_guard.tcl
 read_libraries {SS FF}
 open_stage placed
 read_constraints
@@ -113,4 +114,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_timing_summary cts
+check_clock_guard cts
 save_stage cts

@@ -1,4 +1,5 @@
 source flow/scripts/open.tcl
+source flow/scripts/clock_guard.tcl
 source flow/scripts/bank_clocks.tcl
 read_libraries {SS FF}
 open_stage placed
@@ -238,4 +239,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_timing_summary cts
+check_clock_guard cts 1
 save_stage cts

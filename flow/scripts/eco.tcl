@@ -1,4 +1,5 @@
 source flow/scripts/open.tcl
+source flow/scripts/clock_guard.tcl
 # The stage runs each round in an OpenROAD process of its own, which starts
 # from the saved database of the round before. On the top, a second round
 # run on in the first round's session stopped in detailed routing on a pin
@@ -298,8 +299,11 @@ while 1 {
 
   # Registers over the level's clock slew limit at SS leave their leaf
   # net: each cluster of them (runs of sinks less than 10 um apart in x)
-  # gets a buffer of its own at its centre, fed from the net above the leaf
-  # buffer, so that the long wire is on that net's stronger driver.
+  # gets a buffer of its own, fed from the net above the leaf buffer, so
+  # that the long wire is on that net's stronger driver. That wire and the
+  # new buffer can bring a cluster well after the port registers' mean, so
+  # the buffer is sized and placed against the mean (place_clock_split),
+  # and the stage stops if no choice holds the guard band.
   if {$round == 1 && [info exists eco_clock_slew_limit]} {
     set split_sinks [dict create]
     foreach pin [all_registers -clock_pins] {
@@ -310,6 +314,12 @@ while 1 {
         set iterm [database_iterm [get_full_name $pin] 1]
         dict lappend split_sinks [[$iterm getNet] getName] $iterm
       }
+    }
+    if {[dict size $split_sinks] > 0} {
+      if {![info exists guard_port_skew]} {
+        error "eco: guard_port_skew is not set for $level"
+      }
+      set port_means [dict map {scene figures} [port_skews clk $guard_port_skew] {lindex $figures 1}]
     }
     dict for {name sinks} $split_sinks {
       set net [$block findNet $name]
@@ -336,7 +346,7 @@ while 1 {
           $iterm disconnect
           $iterm connect $parent
         }
-        insert_buffer -buffer_cell $eco_clock_buffer -net [$parent getName] \
+        insert_buffer -buffer_cell [lindex $eco_clock_split_buffers 0] -net [$parent getName] \
           -load_pins [pin_names $cluster] \
           -location [list [microns $x] [microns $y]] -buffer_name clock_split -net_name clock_split_net
         set split [[lindex $cluster 0] getNet]
@@ -344,11 +354,30 @@ while 1 {
           error "eco: insert_buffer left the clock pins of $name on [$parent getName]"
         }
         $split setSigType CLOCK
+        lassign [place_clock_split [[net_driver $split] getInst] $cluster $net $port_means] cell share worst
         dict set clock_nets [$split getName] $split
-        puts "eco: [llength $cluster] clock pins of $name over the clock slew limit on [$split getName] from [$parent getName]"
+        puts [format "eco: %d clock pins of %s over the clock slew limit on %s from %s, through %s at %.2f of the way from the driver%s" \
+          [llength $cluster] $name [$split getName] [$parent getName] $cell $share \
+          [expr {$worst < 0 ? "" : [format ", %.1f ps from the port mean" $worst]}]]
       }
       dict set clock_nets $name $net
       dict set clock_nets [$parent getName] $parent
+    }
+    # The moved pins are read once every split is in, because later splits
+    # load the same parent nets.
+    guard_tags_clear
+    set misses {}
+    foreach iterm [concat {*}[dict values $split_sinks]] {
+      set pin [get_pins [lindex [pin_names [list $iterm]] 0]]
+      dict for {scene time} [guard_arrivals $pin clk] {
+        set deviation [expr {abs($time - [dict get $port_means $scene])}]
+        if {$deviation > $guard_port_skew} {
+          lappend misses [format "%s %.1f ps at %s" [get_full_name $pin] $deviation $scene]
+        }
+      }
+    }
+    if {[llength $misses] > 0} {
+      error "eco: no split buffer holds these clock pins within $guard_port_skew ps of the port mean: [join $misses {, }]"
     }
   }
 
@@ -568,6 +597,7 @@ while 1 {
   read_clocked_constraints [list read_extracted_parasitics $spef]
   limit_data_slew
   report_timing_summary eco_round$round
+  check_clock_guard eco_round$round [expr {$scan_banks ne {}}]
   set setup_misses [setup_short]
   set hold_misses [hold_short]
   if {$round < $eco_rounds && ($setup_misses || $hold_misses || [sta::max_slew_violation_count] > 0
@@ -579,6 +609,7 @@ while 1 {
 }
 
 if {$round == 1 && ![info exists saved]} {
+  check_clock_guard eco [expr {$scan_banks ne {}}]
   save_stage eco
   file copy -force $spef $build/eco.spef
 }
