@@ -77,3 +77,4 @@ signoff-clean-3,both,final (sign-off),+12.3,0,+8.2,0,0,4721,39063,"clean make si
 handoff-4,both,hand-off views,-,-,-,-,-,-,-,"make handoff on signoff-clean-3 at c338080, tree clean: 51 views in 1,029 s, view check (clock-to-output up to 27.4 ps, 4.4%, early at SS), LEF, chains and IR maps pass; functional IR at 1.25 times power 1.772% top, 0.299% bank (runs/signoff_clean_3.rst)"
 release-2,both,final (sign-off --release),+12.3,0,+8.2,0,0,4721,39063,"signoff run --release on the files of signoff-clean-3 with its record: SIGNOFF PASS at prf_bank (28 passed) and prf (29 passed), record within 2% (56 and 58 items) (runs/signoff_clean_3.rst)"
 rebuild-1,both,final (sign-off),+5.4,-,+1.5,0,0,-,-,"clean make signoff of 2d52207 (release 1.1) from an empty build/ at 8 threads in 5 h 44 min: 14 steps passed, 2 failed; bank SIGNOFF PASS (setup +82.0 ps, hold +1.5 ps); prf SIGNOFF FAIL on clocks (ready_enable 73.6 ps after the port mean, limit 62.5 ps), setup +5.4 ps, hold +8.2 ps; shift_skew failed (106.5 ps); flat timing +5.6 ps, +1.5 ps; bank mirrored 7,766 cells against 7,765 in release 1.1, so the layout differed (runs/rebuild_release_1_1.rst)"
+eco-route-1,prf_bank,eco (copy),+77.6,0.0,+8.1,-,0,-,-,"eco.tcl of this change on a copy of the bank of signoff-clean-3 at 4 threads: 75 cells and 170 nets (146 and 24 that end on a pin at a gcell line), router 10:06 in six iterations (636, 56, 25, 4, 4, 0 markers) against 1:24:24 in five (833, 335, 315, 3, 0) for the script of 2d52207 on the same input, stage 897 s against 5,361 s; the top was not run through the stage (runs/eco_route_1.rst)"

@@ -543,6 +543,74 @@ while 1 {
     }
     close $file
   }
+  if {[llength $changed] == 0} {
+    puts "eco: round $round, 0 cells added or resized, 0 nets routed again"
+    break
+  }
+
+  # Old wires that end inside one of their own pins on a gcell line. A
+  # router worker whose box starts on that line takes the pin from the
+  # wire's end but finds none of its access points, and stops with
+  # DRT-1231. Such nets are routed again with the round's own nets. On the
+  # top, net11503 ends on the M2 of u_swap_engine/swapin_data[97] SE at x
+  # 340.290 um, a worker edge of the third iteration, and the pin's access
+  # point is at 340.281 um (runs/eco_route_1.rst).
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL" || [llength [$grid getGridX]] == 0 || [llength [$grid getGridY]] == 0} {
+    error "eco: the database has no gcell grid"
+  }
+  set lines_x [dict create]
+  foreach x [$grid getGridX] {
+    dict set lines_x $x 1
+  }
+  set lines_y [dict create]
+  foreach y [$grid getGridY] {
+    dict set lines_y $y 1
+  }
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    set ends {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode <= $odb::dbWireDecoder_VWIRE} {
+        set layer [[$decoder getLayer] getName]
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        lassign [$decoder getPoint] x y
+        if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+          lappend ends [list $layer $x $y]
+        }
+      } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+      }
+    }
+    if {$ends eq {}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      foreach shape [$iterm getGeometries] {
+        lassign $shape pin_layer rect
+        foreach end $ends {
+          lassign $end layer x y
+          if {$layer eq [$pin_layer getName] && $x >= [$rect xMin] && $x <= [$rect xMax]
+              && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+      }
+    }
+    if {$pins ne {}} {
+      dict set nets [$net getName] $net
+      puts "eco: [$net getName] ends on a gcell line inside [join [lsort -unique $pins] {, }]"
+    }
+  }
+
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -550,19 +618,37 @@ while 1 {
     }
   }
   puts "eco: round $round, [llength $changed] cells added or resized, [dict size $nets] nets routed again"
-  if {[llength $changed] == 0} {
-    break
-  }
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-  # The router can stop on a pin beside a new cell that has lost its access
-  # point (DRT-1231), on a net the ECO did not touch. The round then ends, and
-  # runs again in a new process with that net's wires destroyed too (above).
-  # The top's routing kept 38 markers through its later iterations, and an
-  # ECO's router would work on them again, so it gets a few iterations.
+  # The router reads old wires back without the taper that it gave them at
+  # their pins, so it holds the clock nets' pin stubs to their rule's double
+  # spacing and marks them against the rails and their neighbours (301 of
+  # the bank's 335 markers after the second iteration, runs/eco_route_1.rst).
+  # Its first three iterations never rip up an old wire, so such markers,
+  # spread wherever a clock net reaches a pin, keep every worker of the die
+  # busy until the fourth. The rules of the nets that keep their wires are
+  # set aside while routing and put back after it, so new wires may pass an
+  # old clock wire at the layer's own spacing.
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![dict exists $nets [$net getName]]} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+
+  # The router can still stop on a pin without an access point in its worker
+  # (DRT-1231), on a net the ECO did not touch. The round then ends, and runs
+  # again in a new process with that net's wires destroyed too (above). The
+  # top's routing kept 38 markers through its later iterations, and an ECO's
+  # router would work on them again, so it gets a few iterations.
   utl::teeStringBegin
   set status [catch {detailed_route -output_drc $build/reports/eco_route.drc -verbose 1 -droute_end_iter 8} message]
   set text [utl::teeStringEnd]
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
   if {$status} {
     if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
       error "eco: detailed routing stopped: $message"

@@ -1,0 +1,133 @@
+The ECO's routing on copies of the third clean run
+===================================================
+
+The ECO's detailed routing was measured on copies of the bank and top builds
+of ``runs/signoff_clean_3.rst``. There the bank's first round changed 75
+cells and routed 146 nets again, yet the router took 37 minutes at 8
+threads, and the top's first round stopped once on DRT-1231. Every run here
+used 4 threads on a machine shared with other routing jobs (load 15 to 40 on
+15 cores), so elapsed times carry that noise. CPU times are given beside
+them.
+
+Markers on the clock nets' pin stubs
+------------------------------------
+
+The bank's routing stopped after its first three iterations at 833, 335 and
+315 markers. Those iterations run in the router's incremental mode, which
+never rips up a wire that was in the database before. Of the 335 markers
+left after the second iteration (a copy of the round's input, routed that
+far), 301 were on the 135 clock nets that carry the tree's rules
+(``CTS_NDR_0`` and on, 36 nm spacing on M1 to M3 where the layers ask for
+18 nm), and 283 of those lay more than 1 um from any new cell::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:clknet_0_g_entry\[11\].g_present.u_entry\/shadow_clk
+        bbox = (24.7270, 56.7090) - (24.7730, 56.7360) on Layer M2
+
+==========================================  =======
+sources of the 335 markers                  markers
+==========================================  =======
+clock net and a rail                        206
+clock net and an old net or a pin           90
+clock net and a new net                     5
+new net and an old net or a pin             34
+==========================================  =======
+
+The clock wires are those of the original routing, which had no marker. The
+router tapers a rule's wire to the default spacing where it reaches a pin,
+but a wire that it reads back from the database carries no taper, so the
+stubs are checked at the rule's spacing. With the rules set aside on a copy
+of the same input, the iterations ended at 490, 26, 11 and 0 markers, and
+none of the 26 was on a clock net. ``eco.tcl`` now sets the rules of the
+nets that keep their wires aside while it routes and puts them back before
+the database is saved. New wires may then pass an old clock wire at the
+layer's own spacing.
+
+The guess that new cells land under old M1 and M2 wiring does not account
+for the cost. ``check_drc`` around each of the 75 new cells found no marker
+before routing, and routing again the 152 old nets whose M1, M2, V1 or V2
+shapes cross a new cell, with the rules set aside as well, made the first
+iteration worse (1,552 markers) and took six iterations. That change was not
+kept.
+
+DRT-1231 on the top
+-------------------
+
+The top's first round stopped with::
+
+    [ERROR DRT-1231] Pin u_swap_engine/swapin_data\[97\]$_DFFE_PP_/SE does not have access point
+
+No cell of the ECO abuts this flop. The nearest, ``u_swap_engine/wire16210``,
+is two rows above it. The cause is a wire of the pin's own net that the
+router had split at a gcell line. The SE pin of ``SDFHx1_ASAP7_75t_L`` is an
+M2 bar 1 um long, and its access point lies at x 340.281 um, at the end of
+its right M1 stub. Net ``net11503`` reaches it on M2 with a path from
+340.281 to 340.290 um and a second one from 340.290 to 340.893 um. The gcell
+step is 570 nm, so 340.290 um is the line of gcell 597. The third iteration
+starts its workers at gcell 2 and every seventh gcell after it, 597
+included. The worker east of that line takes the pin from the wire's end but
+none of its access points, and stops. The old routing of the top has 29
+such wire ends (14 on M2 pins of SDFH flops, 15 on pins of the RAMs and
+banks) and the bank's has 24.
+
+A single router pass with its workers placed as in the third iteration
+(``drt::step_dr 7 2 3 8 8 8 0.95 3 1`` on the round's input) stopped within
+its first batch, on another of those pins::
+
+    [ERROR DRT-1231] Pin u_datapath/u_read_path/g_port\[1\].u_rsp_buffer/queue\[83\]$_DFFE_PP_/SE does not have access point
+    step status 1 after 221.8 s: DRT-1231
+
+``eco.tcl`` now routes those nets again with the round's own nets. The same
+pass on the input that the new script writes (831 nets instead of 802) got
+through 90% of its workers without DRT-1231, then the kernel stopped it for
+memory, which the other jobs held, so that pass did not finish. The retry in
+a new process stays as it was.
+
+Bank before and after
+---------------------
+
+Both runs started from the same copy of the bank's detailed routing. Before
+is the script of commit 2d52207, after is this change. The after run routed
+170 nets again, the 146 of the round and the 24 that end on a pin at a gcell
+line.
+
+=========  =======================  ====================
+iteration  before                   after
+=========  =======================  ====================
+0          833, 25:02 (98 min)      636, 4:16 (16 min)
+1          335, 24:59 (99 min)      56, 4:37 (17 min)
+2          315, 15:27 (59 min)      25, 0:24 (1 min)
+3          3, 15:55 (59 min)        4, 0:08
+4          0, 2:59 (3 min)          4, 0:00
+5          -                        0, 0:38 (2 min)
+router     1:24:24 (318 min)        10:06 (37 min)
+stage      5,361 s                  897 s
+=========  =======================  ====================
+
+Each cell gives the markers after the iteration and its elapsed time, with
+the CPU time in parentheses. The before run repeated the markers of
+``runs/signoff_clean_3.rst`` exactly. Timing after the round moved by less
+than 1 ps::
+
+    before  eco_round1 ss: setup 77.1 ps, hold 26.5 ps
+            eco_round1 ff: setup 189.7 ps, hold 8.0 ps
+    after   eco_round1 ss: setup 77.6 ps, hold 25.8 ps
+            eco_round1 ff: setup 189.2 ps, hold 8.1 ps
+
+The saved database of the after run holds the same 135 rules on the same
+nets as its input.
+
+Iteration limit
+---------------
+
+``-droute_end_iter 8`` bounds the iterations, not their size. In this
+version the first three iterations are incremental whenever any net keeps
+its wires, each starts a worker on every tile that holds a marker, and no
+option of ``detailed_route`` limits the region. The bank's after run needed
+six iterations, so a limit below 5 would have left markers and stopped the
+stage. The first two iterations hold nearly all of the time, and the later
+ones, which start workers only at their markers, take under a minute
+together. The limit stays at 8.
+
+Not run: the top's whole ECO stage with this change, fill and final on
+either level, sign-off, and the CI.
