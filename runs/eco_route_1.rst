@@ -131,3 +131,25 @@ together. The limit stays at 8.
 
 Not run: the top's whole ECO stage with this change, fill and final on
 either level, sign-off, and the CI.
+
+With the guard bands, at 8 threads
+----------------------------------
+
+The ECO of commit dfd8467 (guard bands, clock guard and the routing changes
+above) ran at 8 threads on the bank's detailed routing from the repeat runs
+(runs/repeat_1.rst, ``detC``), which began at -7.3 ps of hold at FF. It
+took 23 min for two rounds, beside the CI on a shared machine, with router
+passes of 8:10 and 6:02, and no DRT-1231 (36 nets ending on a pin at a
+gcell line were routed again)::
+
+    eco: round 1, 894 cells added or resized, 1714 nets routed again
+    eco_round1 ff: setup 189.9 ps, hold 9.1 ps
+    eco: round 2, 28 cells added or resized, 64 nets routed again
+    eco ss: setup 79.2 ps, hold 29.5 ps
+    eco ff: setup 189.9 ps, hold 14.0 ps
+    clock guard: eco_round2 ss: 358 port registers, mean 230.7 ps, worst 15.0 ps (u_maint/read_data[1]$_DFFE_PP_/CLK at 245.7 ps), 0 over 50.0 ps
+
+Hold at the 10 ps band costs buffers: ``flow/checks/hold_buffers.sh`` read
+6.13% of the bank's standard-cell area in hold buffers (3,094 cells)
+against 4.43% (2,196) in release 1.1, under the 8% limit. Fill, final and
+sign-off were not run on this database.

@@ -66,6 +66,7 @@ RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is t
 - At FF the corrected flat check picks a reference register next to sign-off's (`g_port[0].data[52]` against `g_port[0].data[31]` in the first clean run), not the same one.
 - The ECO's router now routes again the old nets that end on a gcell line inside one of their own pins, the cause of the DRT-1231 stops (runs/eco_route_1.rst); the retry in a new process stays. Its limit of four attempts of a round has not been reached in any run.
 - While the ECO routes, the clock nets that keep their wires lose their double-spacing rule, since the router reads their pin stubs back without the taper it gave them and held 301 of the bank's 335 markers on them in its incremental passes; the rules are put back before the database is saved. New ECO wires may therefore pass an old clock wire at the layer's own spacing. On a copy of release 1.1's bank the ECO's router took 10 min in place of 1 h 24 min at 4 threads (runs/eco_route_1.rst). The top's ECO with this change has not been run.
+- Closing hold to the 10 ps band costs hold buffers: 6.13% of the bank's cell area on one ECO at 8 threads against 4.43% in release 1.1, under the 8% limit (runs/eco_route_1.rst); the top's share with the band has not been measured.
 - `make signoff` took 4 h 36 min for release 1.1 and 5 h 44 min in its rebuild at 8 threads; it must end within 4 h 30 min.
 - The top's clock tree leaves some registers of wide fanout far from their leaf buffer (five `return_bank` registers 16 to 26 um out on the layout of release 1.1, where another leaf buffer stood 3 to 7 um away). Moving each register over 15 um from its leaf to the nearest leaf less than half as far brought those beyond 15 um from 9 to 2 on that tree alone; it was not tried through balancing and routing and is not in the flow.
 - `flow/scripts/bank_clocks.tcl` scales the bank's SS latency by 1.05 for the late derate, though the view's latency file gives derated arrivals, so the balance counts the derate twice (about 10.5 ps at SS). It is left as it is, since the balance it gives passed sign-off in every clean run.
