@@ -78,3 +78,7 @@ handoff-4,both,hand-off views,-,-,-,-,-,-,-,"make handoff on signoff-clean-3 at 
 release-2,both,final (sign-off --release),+12.3,0,+8.2,0,0,4721,39063,"signoff run --release on the files of signoff-clean-3 with its record: SIGNOFF PASS at prf_bank (28 passed) and prf (29 passed), record within 2% (56 and 58 items) (runs/signoff_clean_3.rst)"
 rebuild-1,both,final (sign-off),+5.4,-,+1.5,0,0,-,-,"clean make signoff of 2d52207 (release 1.1) from an empty build/ at 8 threads in 5 h 44 min: 14 steps passed, 2 failed; bank SIGNOFF PASS (setup +82.0 ps, hold +1.5 ps); prf SIGNOFF FAIL on clocks (ready_enable 73.6 ps after the port mean, limit 62.5 ps), setup +5.4 ps, hold +8.2 ps; shift_skew failed (106.5 ps); flat timing +5.6 ps, +1.5 ps; bank mirrored 7,766 cells against 7,765 in release 1.1, so the layout differed (runs/rebuild_release_1_1.rst)"
 eco-route-1,prf_bank,eco (copy),+77.6,0.0,+8.1,-,0,-,-,"eco.tcl of this change on a copy of the bank of signoff-clean-3 at 4 threads: 75 cells and 170 nets (146 and 24 that end on a pin at a gcell line), router 10:06 in six iterations (636, 56, 25, 4, 4, 0 markers) against 1:24:24 in five (833, 335, 315, 3, 0) for the script of 2d52207 on the same input, stage 897 s against 5,361 s; the top was not run through the stage (runs/eco_route_1.rst)"
+eco-route-1-top,prf,eco (copy),+11.3,0.0,+6.2,-,0,-,-,"eco.tcl of this change on a copy of the top of signoff-clean-3 at 4 threads: two rounds in 4,957 s without DRT-1231 (831 and 115 nets routed again, 29 and 21 of them for a wire end on a pin at a gcell line), router 30:43 and 29:42; the old script was not run on the top at 4 threads (runs/eco_route_1.rst)"
+repeat-1-bank,prf_bank,detailed_route (x2),-,-,-,0,0,-,-,"flow of 2d52207 from empty build folders in two paths at 8 threads: every stage from synthesis to detailed routing wrote the same DEF, netlist and SPEF (both placements mirrored 7,766 cells); both ECOs stopped on DRT-1231 at the same pin and were stopped unfinished; one detailed route ran again after the machine ran out of memory (runs/repeat_1.rst)"
+repeat-1-top,prf,global_route (x2),-,-,-,0,-,-,-,"flow of e76f6e0 (name-order mirroring) from empty top build folders in two paths at 8 threads against release 1.1 bank views: every stage from synthesis to global routing wrote the same DEF and netlist; both detailed routes were stopped by the machine running out of memory and not compared (runs/repeat_1.rst)"
+eco-guard-1,prf_bank,eco (copy),+79.2,0.0,+14.0,-,0,-,-,"eco.tcl of dfd8467 (guard bands, clock guard, routing change) on repeat-1-bank's detailed routing at 8 threads: two rounds in 23 min (894 and 28 cells), hold -7.3 to +14.0 ps at FF, no DRT-1231, clock guard worst 15.0 ps of 50; hold buffers 6.13% of cell area (runs/eco_route_1.rst)"

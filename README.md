@@ -65,7 +65,7 @@ RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is t
 - Flat setup at SS reads 2.0 ps below sign-off's at the top (+10.3 against +12.3 ps); the difference was not looked into.
 - At FF the corrected flat check picks a reference register next to sign-off's (`g_port[0].data[52]` against `g_port[0].data[31]` in the first clean run), not the same one.
 - The ECO's router now routes again the old nets that end on a gcell line inside one of their own pins, the cause of the DRT-1231 stops (runs/eco_route_1.rst); the retry in a new process stays. Its limit of four attempts of a round has not been reached in any run.
-- While the ECO routes, the clock nets that keep their wires lose their double-spacing rule, since the router reads their pin stubs back without the taper it gave them and held 301 of the bank's 335 markers on them in its incremental passes; the rules are put back before the database is saved. New ECO wires may therefore pass an old clock wire at the layer's own spacing. On a copy of release 1.1's bank the ECO's router took 10 min in place of 1 h 24 min at 4 threads (runs/eco_route_1.rst). The top's ECO with this change has not been run.
+- While the ECO routes, the clock nets that keep their wires lose their double-spacing rule, since the router reads their pin stubs back without the taper it gave them and held 301 of the bank's 335 markers on them in its incremental passes; the rules are put back before the database is saved. New ECO wires may therefore pass an old clock wire at the layer's own spacing. On a copy of release 1.1's bank the ECO's router took 10 min in place of 1 h 24 min at 4 threads (runs/eco_route_1.rst). On a copy of the top the stage ran at 4 threads in two rounds (4,957 s) without DRT-1231, before the guard bands; there the first two router passes of a round take about 14 minutes each whatever their markers, and what the change saves on the top was not measured. With every change of this release in place the bank's ECO ran at 8 threads in two rounds (23 min) to +14.0 ps of hold (doc/images/eco_guard_1_prf_bank_eco.png, runs/eco_route_1.rst).
 - Closing hold to the 10 ps band costs hold buffers: 6.13% of the bank's cell area on one ECO at 8 threads against 4.43% in release 1.1, under the 8% limit (runs/eco_route_1.rst); the top's share with the band has not been measured.
 - `make signoff` took 4 h 36 min for release 1.1 and 5 h 44 min in its rebuild at 8 threads; it must end within 4 h 30 min.
 - The top's clock tree leaves some registers of wide fanout far from their leaf buffer (five `return_bank` registers 16 to 26 um out on the layout of release 1.1, where another leaf buffer stood 3 to 7 um away). Moving each register over 15 um from its leaf to the nearest leaf less than half as far brought those beyond 15 um from 9 to 2 on that tree alone; it was not tried through balancing and routing and is not in the flow.
