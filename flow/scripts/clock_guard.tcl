@@ -263,15 +263,7 @@ proc place_clock_split {buffer pins leaf means} {
   }]
   set sta_pins [lmap name [pin_names $pins] {get_pins $name}]
 
-  set x 0
-  set y 0
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set x [expr {$x / [llength $pins]}]
-  set y [expr {$y / [llength $pins]}]
+  lassign [centre $pins] x y
   set driver [net_driver $parent]
   if {$driver ne ""} {
     lassign [$driver getAvgXY] found driver_x driver_y

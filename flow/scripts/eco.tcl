@@ -179,12 +179,16 @@ proc centre {iterms} {
 if {![info exists eco_port_clock_nets]} {
   set eco_port_clock_nets {}
 }
-# slack under the guard bands, in ps
+# worst slack over both scenes, max for setup or min for hold, and slack
+# under the guard bands, in ps
+proc level_slack {side} {
+  expr {min([sta::worst_slack -scene ss -$side], [sta::worst_slack -scene ff -$side])}
+}
 proc setup_short {} {
-  expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max]) < $::guard_setup}
+  expr {[level_slack max] < $::guard_setup}
 }
 proc hold_short {} {
-  expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min]) < $::guard_hold}
+  expr {[level_slack min] < $::guard_hold}
 }
 
 # one pass, which the breaks below leave early
@@ -415,7 +419,7 @@ while 1 {
   }
   if {[dict size $slew_nets] + [dict size $cap_nets] > 0} {
     # sharper edges can cost hold, in the last round too
-    set hold_after [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
+    set hold_after [level_slack min]
     puts [format "eco: %d nets buffered for slew and %d for capacitance, hold %.1f ps before routing" \
       [dict size $slew_nets] [dict size $cap_nets] $hold_after]
     if {$hold_after < 0} {
@@ -703,8 +707,8 @@ report_timing_summary eco
 if {[setup_short] || [hold_short]} {
   report_checks -path_delay min_max -group_path_count 1 -format end
   error [format "eco: setup %.1f ps or hold %.1f ps under the guard bands of %s and %s ps" \
-    [expr {min([sta::worst_slack -scene ss -max], [sta::worst_slack -scene ff -max])}] \
-    [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}] \
+    [level_slack max] \
+    [level_slack min] \
     $guard_setup $guard_hold]
 }
 eco_status done
