@@ -3,7 +3,7 @@ Interface
 
 SanJoaquin-PRF holds the 128 physical integer registers of a two-thread core, 64 bits each, in four banks. The issue cluster reads them through eight read ports and writes them through four write ports. Rename controls checkpoints, restores and context swaps through a 32-bit command channel, and every command returns exactly one 32-bit response, in command order. This document gives everything that can be seen at the block's pins. Figures that verification needs are stated once, here.
 
-Every functional pin is synchronous to the rising edge of ``clk``. A transfer takes place on an edge at which both ``valid`` and ``ready`` of one channel are high. A cycle is numbered by the edge that ends it, so a request accepted in cycle c is sampled at the edge that ends cycle c.
+Every functional pin is synchronous to the rising edge of ``clk``. A transfer takes place on an edge at which both ``valid`` and ``ready`` of one channel are high. A request may be withdrawn or changed until it is accepted. A cycle is numbered by the edge that ends it, so a request accepted in cycle c is sampled at the edge that ends cycle c.
 
 Register addressing
 -------------------
@@ -18,7 +18,7 @@ bits       field        meaning
 ``[6]``    thread       thread 0 or 1
 ========== ============ =====================================================
 
-Each bank has ``ENTRIES`` entries (32), half for each thread, so every address is implemented. Entries 0 to 7 of a thread's half are its architectural entries, and architectural register r of thread t is address ``{t, r[4:2], r[1:0]}``. Entries 8 to 15 are speculative. If ``ENTRIES`` is built below 32, a read of an unimplemented entry returns zero and a write to one is discarded.
+Each bank has ``ENTRIES`` entries (32), half for each thread, so every address is implemented. Entries 0 to 7 of a thread's half are its architectural entries, and architectural register r of thread t is address ``{t, r[4:2], r[1:0]}``. Entries 8 to 15 are speculative. If ``ENTRIES`` is built below 32, entries ``ENTRIES/2`` to 15 of each thread's half are not implemented. A read of one returns zero and a write to one is discarded.
 
 Every entry has an active copy, a shadow copy and a select bit. Its value, as seen by a read, is the shadow copy while the select bit is set and the active copy otherwise. Register contents are not reset. Select bits are cleared by reset.
 
@@ -103,7 +103,7 @@ case                                                latency, acceptance to first
 no contention                                       4 cycles
 eight ports on one bank, all granted in turn        at most 7 cycles
 older write to the same register still waiting      4 cycles after that write is granted, plus bank contention
-checkpoint or abort pending                         4 cycles after the checkpoint or abort completes
+checkpoint or abort pending                         the later of 4 cycles and 2 cycles after the command's response is first valid, plus bank contention
 =================================================== ==========================
 
 With ``rdN_rsp_ready`` held high and requests spread evenly over the banks, every port sustains one read a cycle.
@@ -115,7 +115,7 @@ A write port accepts a request while its input register is free. Each bank write
 
 A write stores the data into the entry's active copy and clears its select bit.
 
-``wrN_ready`` is also held low while a foreground restore, a swap-in or a swap-out is in progress. A background restore takes no ``ready``, only grants (see the configuration write).
+For a foreground restore, a swap-in or a swap-out, ``wrN_ready`` is also held low from the cycle after the command's acceptance until its response is first valid. A background restore takes no ``ready``, only grants (see the configuration write).
 
 Ordering
 --------
@@ -131,8 +131,8 @@ read and write of the same register accepted in the same cycle                 t
 two writes of the same register accepted in the same cycle                     the higher-numbered write port lands last
 two writes of the same register accepted in different cycles                   the later one lands last
 checkpoint or abort accepted in cycle c, and any read or write                 requests accepted before c are ordered before it, those accepted in c or later after it
-restore, and a read or write of the restored thread's architectural registers  the order is free for each entry until the restore's response
-swap-in, and a read of the thread's architectural registers                    the order is free for each entry until the swap-in's response
+restore, and a read or write of the restored thread's architectural registers  the order is free for each entry until the restore's response, and each read in that window returns either value, independently of other reads of the entry. A read or write accepted in the cycle in which the response is first valid, or later, sees the restored value
+swap-in, and a read or write of the thread's architectural registers           the order is free for each entry until the swap-in's response, and each read in that window returns either value, independently of other reads of the entry. A write accepted in the swap-in's cycle lands after it. A read or write accepted in the cycle in which the response is first valid, or later, sees the restored value
 swap-out                                                                       stores the values left by every write accepted before the command's cycle, and by none accepted in that cycle or later
 ============================================================================== =====================================================================
 
@@ -217,13 +217,13 @@ Swap-out of thread t to context c
   Stores the values of the eight architectural registers of t (32 registers, over all banks) in context c and marks c parked. A parked context is overwritten. Response data: ``[0]`` set if c was parked before.
 
 Swap-in of thread t from context c
-  Writes the eight architectural entries of t in every bank from context c, as writes that clear the select bits, and frees c. It clears every slot valid bit and the shadow-valid flag of t, because they belong to the context that was swapped out. With c not parked, it fails with status empty context.
+  Writes the eight architectural entries of t in every bank from context c, as writes that clear the select bits, and frees c. It clears every slot valid bit and the shadow-valid flag of t, because they belong to the context that was swapped out. The newest pointer is not changed. With c not parked, it fails with status empty context.
 
 Configuration write
-  Sets the restore priority. In background priority a restore word takes a bank's write port only in a cycle in which no write is granted to that bank. Once a word has waited 16 cycles, no write is granted to that bank for one cycle, so every background restore ends. Under continuous writes to its banks a background restore responds within 154 cycles of its acceptance. In foreground priority ``wrN_ready`` is low for the whole restore.
+  Sets the restore priority. In background priority a restore word takes a bank's write port only in a cycle in which no write is granted to that bank. Once a word has waited 16 cycles, no write is granted to that bank for one cycle, so every background restore ends. Under continuous writes to its banks a background restore responds within 170 cycles of its acceptance. In foreground priority ``wrN_ready`` is low for the whole restore.
 
 BIST start
-  Runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) on all ten macros at once on ``clk``. The response comes when the test ends, exactly 649 cycles after the command's acceptance (640 operations, the pipeline to the macros, the compare and the drain of the fail bits), with the fail bits as data. Reads and writes go on during BIST, because they do not use the macros. Every slot is empty and every context free during the test, so no operation needs the macros.
+  Runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) on all ten macros at once on ``clk``. The response comes when the test ends, exactly 649 cycles after the command's acceptance (640 operations, the pipeline to the macros, the compare and the drain of the fail bits). Reads and writes go on during BIST, because they do not use the macros. Every slot is empty and every context free during the test, so no operation needs the macros. Response data: ``[9:0]`` the fail bit of each macro, numbered as in status select 0. A refused start returns data zero.
 
 Status read
   ``argument[1:0]`` selects the data.
@@ -261,7 +261,7 @@ No command is accepted during BIST, because BIST start holds ``cmd_ready`` low u
 Timing of commands
 ~~~~~~~~~~~~~~~~~~
 
-Without contention the response of a restore comes at most 14 cycles after the command's acceptance (the bench reports ``restore_cycles``). A checkpoint or abort responds once every older read and write has taken effect and its flash copy or select update is done.
+Without contention the response of a restore comes at most 14 cycles after the command's acceptance (the bench reports ``restore_cycles``). Older writes that are still waiting when a restore is accepted, for reads of their registers or for their banks, delay its response by at most 20 cycles, so a foreground restore responds within 34 cycles of its acceptance. A checkpoint or abort responds once every older read and write has taken effect and its flash copy or select update is done.
 
 Resets
 ------
@@ -270,7 +270,7 @@ Resets
 
 A core reset clears every select bit, all command and checkpoint state, the read and write pipelines, the response buffers and the BIST state. Requests that were accepted and not yet answered are lost. Register contents, checkpoint slots and parked contexts keep whatever they held, but after reset no slot is valid and no context is parked.
 
-``test_rst_n`` resets the shift-clock generator alone. It passes through a two-stage synchronizer on ``test_clk`` and must be held low for at least 8 cycles of ``test_clk``. It has no effect on functional operation, and ``rst_n`` has none on the generator.
+``test_rst_n`` resets the shift-clock generator alone. It passes through a two-stage synchronizer on ``test_clk`` and must be held low for at least 8 cycles of ``test_clk``. The generator runs on for the first three ``test_clk`` edges after ``test_rst_n`` falls. ``test_rst_n`` has no effect on functional operation, and ``rst_n`` has none on the generator.
 
 Scan
 ----
@@ -281,7 +281,7 @@ Scan is used with ``test_mode`` high. ``test_clk`` runs at 625 MHz, and the gene
 
 After ``test_rst_n`` rises, the generator starts in the last state of a frame, so ``scan_frame`` first rises one ``test_clk`` cycle after the synchronized reset ends. The first frame after the reset pulses no group.
 
-A frame runs in shift only if ``scan_en`` was high at the starts of the two frames before it, and in capture only if it was low at both. Otherwise it is blank, so one capture frame needs ``scan_en`` low at two successive frame starts.
+A frame runs in shift only if ``scan_en`` was high at the starts of the two frames before it, and in capture only if it was low at both. Otherwise it is blank, so one capture frame needs ``scan_en`` low at two successive frame starts. A generator reset counts as ``scan_en`` low at both samples.
 
 While ``test_mode`` is high, every functional input (``rd*_req_valid``, ``rd*_req_addr``, ``rd*_rsp_ready``, ``wr*_valid``, ``wr*_addr``, ``wr*_data``, ``cmd_valid``, ``cmd_data`` and ``rsp_ready``) reads as 0 behind its pin, in shift and capture alike. No request, write, command or response handshake completes while ``test_mode`` is high, whatever the pins carry, so capture depends on the chains alone. The functional outputs keep following the registers behind them, which hold chain data after a shift frame. The block's neighbours shift on their own test clocks, and the top's capture clock reaches its registers about 0.5 ns after the ``test_clk`` pin, so a pin-timed input could not be held against it.
 

@@ -179,7 +179,7 @@ then         top    ``mnt_restore_busy`` low in all banks, response
 
 Without contention, g is the cycle after acceptance and the response comes about 13 cycles after acceptance, against the limit of 14 (the testbench reports ``restore_cycles``).
 
-The bank raises ``mnt_restore_wait`` from a register in every cycle in which a restore word is waiting, one cycle ahead of the write stage, so the top's write arbiter needs no combinational path from the bank. In background priority a word is written in any cycle without a functional write. Once a word has waited 16 cycles, the arbiter grants no write to that bank for one cycle, so each word waits at most 17 cycles. Under continuous writes to its banks a background restore therefore responds within 14 + 8 x 17 = 150 cycles of acceptance, plus up to four cycles for older writes to land. In foreground priority ``wrN_ready`` is low for the whole restore.
+The bank raises ``mnt_restore_wait`` from a register in every cycle in which a restore word is waiting, one cycle ahead of the write stage, so the top's write arbiter needs no combinational path from the bank. In background priority a word is written in any cycle without a functional write. Once a word has waited 16 cycles, the arbiter grants no write to that bank for one cycle, so each word waits at most 17 cycles. Under continuous writes to its banks a background restore therefore responds within 14 + 8 x 17 = 150 cycles of acceptance, plus the delay of g by older writes, which is at most four cycles while they wait only for their banks. A write also waits for every read of its register held at its acceptance, and such a read for the older writes of that register held at its own, so the oldest older write still waiting is granted at most five cycles after the writes older than it (four for the round-robin grants of its reads and one for its own). The four write ports therefore delay g by at most 4 x 5 = 20 cycles, which gives 170 cycles. In foreground priority ``wrN_ready`` is low for the whole restore.
 
 Swap-out and swap-in
 ~~~~~~~~~~~~~~~~~~~~
