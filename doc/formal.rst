@@ -90,4 +90,4 @@ proof                broken copy                                                
 Limits
 ------
 
-The proofs are on the RTL in a zero-delay model. They establish which edges sample ``scan_en`` and which edges change ``scan_frame``, and static timing checks the paths themselves. They hold for the netlist only as far as synthesis and scan insertion keep the generator's function. A ``test_mode`` that changes during scan is outside the third proof, because the pin is static.
+The proofs are on the RTL in a zero-delay model. They establish which edges sample ``scan_en`` and which edges change ``scan_frame``, and static timing checks the paths themselves. They hold for the netlist only as far as synthesis and scan insertion keep the generator's function. A ``test_mode`` that changes during scan is outside the third proof, because the pin is static. Entry into test mode with both clocks stopped, from each state of the frame counter, is a case of the testbench's ``+test=scan`` run instead.

@@ -218,7 +218,7 @@ No data passes between the ``clk`` and ``test_clk`` domains. They meet only at t
 Shift-clock generator
 ~~~~~~~~~~~~~~~~~~~~~
 
-The generator counts five states on ``test_clk``. A frame is the five states from state 0 and lasts 8 ns. Each of the five ``ICGx1`` gates passes the high phase of one ``test_clk`` cycle, which gives a 0.8 ns pulse. Gate enables are decoded two states ahead and registered, and the gate's latch holds the enable while ``test_clk`` is high, so the shift clocks cannot glitch.
+The generator counts five states on ``test_clk``. A frame is the five states from state 0 and lasts 8 ns. Each of the five ``ICGx1`` gates passes the high phase of one ``test_clk`` cycle, which gives a 0.8 ns pulse. Gate enables are decoded two states ahead and registered, and the gate's latch holds the enable while ``test_clk`` is high, so the shift clocks cannot glitch. ``test_mode`` is ANDed with each registered enable at the gate's input rather than ahead of the register, because it may change while ``test_clk`` is stopped in any state, and the enables registered before it rose must still give the first frame's pulses.
 
 =====  ======  ==============  =============  ===========
 state  starts  shift frame     capture frame  blank frame

@@ -78,7 +78,10 @@ module prf_shift_clock_gen (
 
   // gate enables
   // Each enable is decoded two states before its pulse and registered, so it is
-  // stable for the whole test_clk cycle before the gate opens.
+  // stable for the whole test_clk cycle before the gate opens. test_mode is
+  // applied behind the register: it changes only while test_clk is stopped,
+  // so the gate input cannot glitch, and the first frame after test_mode rises
+  // keeps the enables registered before it.
   assign next_frame_target = state >= 3'd3;
   assign target_state = next_frame_target ? state - 3'd3 : state + 3'd2;
 
@@ -103,7 +106,7 @@ module prf_shift_clock_gen (
     if (!reset_n)
       gate_enable <= '0;
     else
-      gate_enable <= gate_enable_next & {5{test_mode}};
+      gate_enable <= gate_enable_next;
   end
 
   // shift clock gates
@@ -111,35 +114,35 @@ module prf_shift_clock_gen (
   // scan insertion must not force them open.
   prf_clock_gate u_shift_gate0 (
     .clk_in(test_clk),
-    .enable(gate_enable[0]),
+    .enable(gate_enable[0] & test_mode),
     .test_enable(1'b0),
     .clk_out(shift_clk[0])
   );
 
   prf_clock_gate u_shift_gate1 (
     .clk_in(test_clk),
-    .enable(gate_enable[1]),
+    .enable(gate_enable[1] & test_mode),
     .test_enable(1'b0),
     .clk_out(shift_clk[1])
   );
 
   prf_clock_gate u_shift_gate2 (
     .clk_in(test_clk),
-    .enable(gate_enable[2]),
+    .enable(gate_enable[2] & test_mode),
     .test_enable(1'b0),
     .clk_out(shift_clk[2])
   );
 
   prf_clock_gate u_shift_gate3 (
     .clk_in(test_clk),
-    .enable(gate_enable[3]),
+    .enable(gate_enable[3] & test_mode),
     .test_enable(1'b0),
     .clk_out(shift_clk[3])
   );
 
   prf_clock_gate u_shift_gate4 (
     .clk_in(test_clk),
-    .enable(gate_enable[4]),
+    .enable(gate_enable[4] & test_mode),
     .test_enable(1'b0),
     .clk_out(shift_clk[4])
   );

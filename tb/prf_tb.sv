@@ -24,6 +24,10 @@ module prf_tb;
   int unsigned seed;
   int unsigned cycle_limit;
 
+  // clock generators, each held low while its run bit is clear
+  bit clk_run;
+  bit test_clk_run;
+
   // pins
   logic clk;
   logic rst_n;
@@ -2214,6 +2218,77 @@ module prf_tb;
     quiet_inputs(ready);
   endtask
 
+  // frame state from scan_frame, which is high in state 0
+  task automatic wait_frame_state(int state);
+    do begin
+      @(posedge test_clk);
+      #(test_period_ns * 0.25);
+    end while (!scan_frame);
+    repeat (state) begin
+      @(posedge test_clk);
+      #(test_period_ns * 0.25);
+    end
+  endtask
+
+  // Every top and bank register sees one edge in each capture frame, so a BIST
+  // started before test mode answers one clk cycle earlier for every capture
+  // frame run in the middle of it. A capture frame that pulses no group shows
+  // as a response one cycle late.
+  task automatic stopped_entry(int state, int frames);
+    int edges = 0;
+    int first = 0;
+    int unsigned cycles;
+
+    command_log.delete();
+    command_queue.push_back(command_for(OP_BIST_START, 0, 0, 0));
+    wait_accepted(1);
+    ticks(16);
+
+    // clk stops low, then test_clk after its falling edge in the given state.
+    // The engine commits its last sample at the first edge after the restart,
+    // which is safe because only the BIST is outstanding and cmd_ready is low.
+    clk_run = 0;
+    @(negedge clk);
+    wait_frame_state(state);
+    test_clk_run = 0;
+    @(negedge test_clk);
+    #(test_period_ns * 3);
+    test_mode = 1;
+    #(test_period_ns * 3);
+
+    // capture frames, with scan_en low at every frame start and no test_rst_n pulse
+    test_clk_run = 1;
+    for (int frame = 0; frame < frames; frame++) begin
+      do begin
+        @(posedge test_clk);
+        edges++;
+        #(test_period_ns * 0.25);
+      end while (!scan_frame);
+      if (frame == 0)
+        first = edges;
+    end
+    test_clk_run = 0;
+    @(negedge test_clk);
+    #(test_period_ns * 3);
+    test_mode = 0;
+    #(test_period_ns * 3);
+    clk_run = 1;
+    test_clk_run = 1;
+
+    if (first != 5 - state)
+      fail($sformatf("test_clk stopped in state %0d: scan_frame rose on edge %0d after the restart, expected %0d", state,
+                     first, 5 - state));
+    wait_commands();
+    if (command_log.size() != 1)
+      fail($sformatf("test_clk stopped in state %0d: BIST not answered once", state));
+    else begin
+      cycles = command_log[0].presented - command_log[0].accepted;
+      if (cycles != 649 - frames)
+        fail($sformatf("test_clk stopped in state %0d: BIST answered after %0d clk cycles and %0d capture frames, expected %0d",
+                       state, cycles, frames, 649 - frames));
+    end
+  endtask
+
   task automatic test_scan();
     bit samples [$];
     int unsigned compared;
@@ -2317,6 +2392,10 @@ module prf_tb;
     $display("FIGURE test_mode_samples %0d", test_samples);
     if (checked_reads - compared != 8 + 128)
       fail($sformatf("%0d reads compared after test mode, expected %0d", checked_reads - compared, 8 + 128));
+
+    // test mode entered with both clocks stopped, test_clk in each state of a frame
+    for (int state = 0; state < 5; state++)
+      stopped_entry(state, 6);
   endtask
 
   initial begin
@@ -2336,10 +2415,12 @@ module prf_tb;
     end
     clk = 0;
     test_clk = 0;
+    clk_run = 1;
+    test_clk_run = 1;
 
     fork
-      forever #(period_ns / 2) clk = ~clk;
-      forever #(test_period_ns / 2) test_clk = ~test_clk;
+      forever #(period_ns / 2) clk = ~clk & clk_run;
+      forever #(test_period_ns / 2) test_clk = ~test_clk & test_clk_run;
       begin
         #(period_ns * 1.0 * cycle_limit + 1000.0);
         fail("watchdog: simulation time ran out");
