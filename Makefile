@@ -13,7 +13,7 @@ all: check-bank check-top
 define synth_rules
 $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil: FORCE
 	@$$(STAGE) $(BUILD)/$(1)/stamps/canonical.sha256 --log $(BUILD)/$(1)/logs/canonical.log \
-	  --inputs $(2) flow/$(1)/config.mk flow/synth.mk flow/common.mk flow/scripts/synth_blackboxes.tcl \
+	  --inputs $(2) flow/$(1)/config.mk flow/synth.mk flow/common.mk flow/scripts/synth_blackboxes.tcl flow/scripts/synth_clock_gates.tcl \
 	  --env VERILOG_FILES SDC_FILE \
 	  --outputs $$@ \
 	  -- $$(call ORFS,$(1)) do-yosys-canonicalize

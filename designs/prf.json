@@ -16,6 +16,7 @@
     "rtl/prf_cmd_unit.sv",
     "rtl/prf_ctx_ram.sv",
     "rtl/prf_datapath.sv",
+    "rtl/prf_macro_clock_gate.sv",
     "rtl/prf_read_arbiter.sv",
     "rtl/prf_read_path.sv",
     "rtl/prf_rsp_buffer.sv",

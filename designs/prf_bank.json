@@ -8,7 +8,8 @@
     "rtl/prf_bank_maint.sv",
     "rtl/prf_bank_restore.sv",
     "rtl/prf_ckpt_ram.sv",
-    "rtl/prf_clock_gate.sv"
+    "rtl/prf_clock_gate.sv",
+    "rtl/prf_macro_clock_gate.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Nine scripts in ``flow/checks/`` measure targets that ``signoff`` does not. Each is run from the repository root, prints its figures and a verdict line (``NAME: PASS`` or ``NAME: FAIL`` with the figure), and exits with a non-zero status on failure. A missing input, a tool error or an output that cannot be parsed is a failure too. Work files are written to ``build/checks/``, and every script except ``reset_xsim``, ``hold_buffers`` and ``chains``, which writes none, takes another folder from ``OUT``.
+Ten scripts in ``flow/checks/`` measure targets that ``signoff`` does not. Each is run from the repository root, prints its figures and a verdict line (``NAME: PASS`` or ``NAME: FAIL`` with the figure), and exits with a non-zero status on failure. A missing input, a tool error or an output that cannot be parsed is a failure too. Work files are written to ``build/checks/``, and every script except ``reset_xsim``, ``hold_buffers`` and ``chains``, which writes none, takes another folder from ``OUT``.
 
 ==============  ====================================================================  ==========================================================================
 check           command                                                               limit
@@ -19,6 +19,8 @@ scan_shift      ``flow/checks/scan_shift.sh TOP_V BANK_V [CHAINS_TOP CHAINS_BANK
                                                                                       with ``SCAN_EN=random`` also while ``scan_en`` changes within frames
 bist_netlist    ``flow/checks/bist_netlist.sh TOP_V BANK_V``                          March C- passes on all ten macros of the final netlists, and planted read
                                                                                       faults fail exactly the macros that hold them
+clock_gating    ``flow/checks/clock_gating.sh [RTL_FOLDER]``                          no register bit holds under an enable, and every macro clock pin is on
+                                                                                      the ``GCLK`` of a clock gate, at each level
 ==============  ====================================================================  ==========================================================================
 
 Reset four-state simulation
@@ -481,3 +483,35 @@ On the final netlists of ``runs/top_route_10.rst``, the check passes in 131 s, 1
     bist_netlist: FAIL faults none, start ones: fail bits 100 (u_ctx_ram0), 000 expected (and 5 more)
 
 The simulation has no cell or wire delay and two-state values, so it shows the function of the netlists under BIST but neither their timing nor an unknown value that a reset misses.
+
+Clock gating
+------------
+
+Every register group that loads under an enable, and every macro clock pin, is clocked through a clock gate opened by that enable. Registers that load in every cycle need none. The bank's entry copies and the macros' clock pins are gated in the RTL, through ``prf_clock_gate`` (``ICGx1``) and ``prf_macro_clock_gate`` (``ICGx3``). Every other enable is gated in synthesis by ``flow/scripts/synth_clock_gates.tcl``, the canonicalize hook of both levels.
+
+The script reads each level in Yosys, ``prf_bank`` and then ``prf`` with ``prf_bank`` as a black box. The RTL folder is read as ORFS reads it, with ``read_slang`` of its sorted ``*.sv`` files, and the kit's Liberty at SS in all three flavours and the two macros' Liberty are read as black boxes. The macro models in ``models/`` are not read. The hook is then run as in the flow, with ``SYNTH_BLACKBOXES`` taken from ``flow/prf/config.mk`` at the top. After it, the hook's own passes that fold hold multiplexers into enables (``opt -nosdff``, ``dffunmap -srst-only``, ``opt_dff -nosdff``) are run once more, so a register that the hook left ungated shows an enable input. The level is flattened and written as JSON, which ``flow/checks/clock_gating.py`` counts.
+
+A register bit is behind a gate when its clock pin is on the ``GCLK`` of an ``ICG`` cell, under an enable when its flop has an enable input of any kind, and on a free clock otherwise. Gates are counted as instantiated in the RTL or inserted by the hook. Registers under an enable are listed by name, and each macro clock pin (``rclk`` and ``wclk`` of ``fakeregfile_64x64``, ``clk`` of ``fakeram7_64x256``) is printed with its gate or its driver. The check fails on any register bit under an enable, on a macro clock pin that no gate drives, on a level without registers or macro clock pins, and on a Yosys error or JSON that cannot be read. It takes about 4 s for both levels.
+
+An enable is seen only where ``opt_dff`` finds a hold multiplexer, as in the hook, so a register that holds through other logic counts as on a free clock. Clock multiplexers are not followed. The top's registers hang on ``u_top_clock_mux``, which passes ``clk`` in functional mode, and count as on a free clock unless a gate follows the multiplexer. The five shift gates drive only the multiplexers and are counted as gates without a register or macro load.
+
+=========  ====================================  ==============================================
+setting    default                               use
+=========  ====================================  ==============================================
+``GATES``  ``synth``                             ``rtl`` skips the hook and counts the RTL alone
+``OUT``    ``build/checks/clock_gating/FOLDER``  work folder, FOLDER being the RTL folder's name
+=========  ====================================  ==============================================
+
+On ``rtl/`` the check passes::
+
+    flow/checks/clock_gating.sh
+
+    clock_gating: PASS prf_bank 4,408 of 4,520 register bits behind a gate and 4 of 4 macro clock pins, prf 3,673 of 3,982 register bits behind a gate and 2 of 2 macro clock pins
+
+``tests/cases/clock_gating_macro_free.sh OUT [RTL_FOLDER]`` writes a copy of the RTL in which ``prf_ckpt_ram`` ties the ``rclk`` pin of its register file to ``clk``, past the read gate. The check fails on that copy and names both pins of the bank::
+
+    tests/cases/clock_gating_macro_free.sh build/checks/rtl_macro_free
+    flow/checks/clock_gating.sh build/checks/rtl_macro_free
+
+    clock_gating:   macro u_ckpt_ram0.u_regfile/rclk not gated, driven by port clk
+    clock_gating: FAIL (u_ckpt_ram0.u_regfile/rclk not on a gate; u_ckpt_ram1.u_regfile/rclk not on a gate)

@@ -35,7 +35,7 @@ module                   instances                                      contents
 ``prf_bank_bist``        ``u_bist``                                     BIST input registers and compare
 =======================  =============================================  ======================================================================================================================================
 
-Standard cells and macros that the RTL instantiates sit behind wrappers: ``prf_clock_gate`` (``ICGx1``), ``prf_clock_mux`` (``AO22x2``), ``prf_sync``, ``prf_ckpt_ram`` (``fakeregfile_64x64``) and ``prf_ctx_ram`` (``fakeram7_64x256``). The behavioural models of both macros are the project's own, in ``models/``, because the kit's are wrong or missing.
+Standard cells and macros that the RTL instantiates sit behind wrappers: ``prf_clock_gate`` (``ICGx1``), ``prf_macro_clock_gate`` (``ICGx3``), ``prf_clock_mux`` (``AO22x2``), ``prf_sync``, ``prf_ckpt_ram`` (``fakeregfile_64x64``) and ``prf_ctx_ram`` (``fakeram7_64x256``). The behavioural models of both macros are the project's own, in ``models/``, because the kit's are wrong or missing.
 
 Cell budget
 -----------
@@ -215,6 +215,22 @@ At the bank level the only clock port is ``clk``, which carries the core clock i
 
 No data passes between the ``clk`` and ``test_clk`` domains. They meet only at the five clock multiplexers, whose select is the static ``test_mode`` pin.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every register group that loads under one enable is clocked through a clock gate opened by that enable, and every macro port through a gate opened by its access. Registers that load in every cycle are on the free clock. Every gate has SE on the internal scan enable, so every gated clock pulses in shift, except in the generator, whose registers are on no chain.
+
+============================================  =========  ==================  ===================================================  ====  ===
+registers or pins                             cell       placed by           enable                                               bank  top
+============================================  =========  ==================  ===================================================  ====  ===
+active and shadow copy of each entry          ``ICGx1``  ``prf_bank_entry``  write to the entry, or checkpoint of its thread      64    0
+read and write port of ``fakeregfile_64x64``  ``ICGx3``  ``prf_ckpt_ram``    ``ren_in``, ``wen_in``                               4     0
+``fakeram7_64x256``                           ``ICGx3``  ``prf_ctx_ram``     ``ce_in``                                            0     2
+every other register group under an enable    ``ICGx1``  synthesis           the group's enable, ORed with its synchronous reset  45    89
+============================================  =========  ==================  ===================================================  ====  ===
+
+Synthesis (``flow/scripts/synth_clock_gates.tcl``) turns each synchronous reset into a multiplexer, so that a register with a reset and an enable loads under their OR, and then gives each enable one gate with Yosys's ``clockgate``. Its gates have SE tied low until scan insertion joins them to the internal scan enable. One of the top's 89 is in the generator, on its frame-kind registers, and keeps SE low. A macro clock pin takes 25 fF, so the macros' gates are ``ICGx3``. ``flow/checks/clock_gating.sh`` counts the register bits behind a gate and the macro clock pins on one at each level.
+
 Shift-clock generator
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -272,7 +288,7 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-Flops are synthesized as ``DFFHQNx1`` and replaced by ``SDFHx1`` by script, with SE on the internal scan enable (the bank's ``scan_en`` pin in the bank). Clock gates are ``ICGx1`` with SE on the same net, so every gated clock pulses in shift. Both flop types have only an inverted output (QN), so the polarity of a bit alternates from flop to flop along a chain.
+Flops are synthesized as ``DFFHQNx1`` and replaced by ``SDFHx1`` by script, with SE on the internal scan enable (the bank's ``scan_en`` pin in the bank). Clock gates have SE on the same net, so every gated clock pulses in shift (section Clock gating). Both flop types have only an inverted output (QN), so the polarity of a bit alternates from flop to flop along a chain.
 
 There are 16 chains at the block pins. Each bank carries four segments, between its ``scan_in[3:0]`` and ``scan_out[3:0]`` pins, and the top carries sixteen. Chain c runs as follows:
 

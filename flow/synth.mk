@@ -14,3 +14,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # equal netlists from equal RTL, so the canonical RTLIL can be hashed
 export SYNTH_REPEATABLE_BUILD = 1
+
+# Every register group under an enable is clocked through a gate in place of
+# its hold multiplexer.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_clock_gates.tcl

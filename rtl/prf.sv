@@ -422,6 +422,7 @@ module prf
   prf_swap_engine u_swap_engine (
     .clk(clk_top),
     .rst_n(top_rst_n),
+    .scan_en(scan_enable),
     .swap_out_start(swap_out_start),
     .swap_in_start(swap_in_start),
     .swap_context(swap_context),

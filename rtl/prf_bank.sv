@@ -218,6 +218,7 @@ module prf_bank
 
   prf_ckpt_ram u_ckpt_ram0 (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(ram_read_enable[0]),
     .read_address(ram_read_address),
     .read_data(ram_read_data[0]),
@@ -229,6 +230,7 @@ module prf_bank
 
   prf_ckpt_ram u_ckpt_ram1 (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(ram_read_enable[1]),
     .read_address(ram_read_address),
     .read_data(ram_read_data[1]),

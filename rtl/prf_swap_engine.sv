@@ -1,6 +1,7 @@
 module prf_swap_engine (
   input logic clk,
   input logic rst_n,
+  input logic scan_en,
   input logic swap_out_start,
   input logic swap_in_start,
   input logic [3:0] swap_context,
@@ -223,6 +224,7 @@ module prf_swap_engine (
 
   prf_ctx_ram u_ctx_ram0 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_enable[0]),
     .write(ram_write),
     .address(ram_address),
@@ -232,6 +234,7 @@ module prf_swap_engine (
 
   prf_ctx_ram u_ctx_ram1 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ram_enable[1]),
     .write(ram_write),
     .address(ram_address),

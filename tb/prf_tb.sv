@@ -27,6 +27,8 @@ module prf_tb;
   // clock generators, each held low while its run bit is clear
   bit clk_run;
   bit test_clk_run;
+  // test_clk keeps its level while this is set
+  bit test_clk_hold;
 
   // pins
   logic clk;
@@ -2234,38 +2236,54 @@ module prf_tb;
   // started before test mode answers one clk cycle earlier for every capture
   // frame run in the middle of it. A capture frame that pulses no group shows
   // as a response one cycle late.
-  task automatic stopped_entry(int state, int frames);
+  task automatic stopped_entry(int state, int frames, bit stop_high = 0, int request_frame = 0);
+    string what;
+    int pulses = request_frame == 0 ? frames : frames - 2;
     int edges = 0;
     int first = 0;
     int unsigned cycles;
 
+    if (stop_high)
+      what = $sformatf("test_clk stopped high in state %0d", state);
+    else
+      what = $sformatf("test_clk stopped low in state %0d", state);
+    if (request_frame != 0)
+      what = $sformatf("%s, scan_en high at the start of frame %0d", what, request_frame + 1);
     command_log.delete();
     command_queue.push_back(command_for(OP_BIST_START, 0, 0, 0));
     wait_accepted(1);
     ticks(16);
 
-    // clk stops low, then test_clk after its falling edge in the given state.
-    // The engine commits its last sample at the first edge after the restart,
-    // which is safe because only the BIST is outstanding and cmd_ready is low.
+    // clk stops low, then test_clk after its falling edge in the given state,
+    // or at once in its high phase. The engine commits its last sample at the
+    // first edge after the restart, which is safe because only the BIST is
+    // outstanding and cmd_ready is low.
     clk_run = 0;
     @(negedge clk);
     wait_frame_state(state);
-    test_clk_run = 0;
-    @(negedge test_clk);
+    if (stop_high)
+      test_clk_hold = 1;
+    else begin
+      test_clk_run = 0;
+      @(negedge test_clk);
+    end
     #(test_period_ns * 3);
     test_mode = 1;
     #(test_period_ns * 3);
 
-    // capture frames, with scan_en low at every frame start and no test_rst_n pulse
+    // capture frames with no test_rst_n pulse. scan_en is raised in one frame
+    // only, which blanks the two frames after its sample and shifts none.
+    test_clk_hold = 0;
     test_clk_run = 1;
-    for (int frame = 0; frame < frames; frame++) begin
+    for (int frame = 1; frame <= frames; frame++) begin
       do begin
         @(posedge test_clk);
         edges++;
         #(test_period_ns * 0.25);
       end while (!scan_frame);
-      if (frame == 0)
+      if (frame == 1)
         first = edges;
+      scan_en = frame == request_frame;
     end
     test_clk_run = 0;
     @(negedge test_clk);
@@ -2276,17 +2294,67 @@ module prf_tb;
     test_clk_run = 1;
 
     if (first != 5 - state)
-      fail($sformatf("test_clk stopped in state %0d: scan_frame rose on edge %0d after the restart, expected %0d", state,
-                     first, 5 - state));
+      fail($sformatf("%s: scan_frame rose on edge %0d after the restart, expected %0d", what, first, 5 - state));
     wait_commands();
     if (command_log.size() != 1)
-      fail($sformatf("test_clk stopped in state %0d: BIST not answered once", state));
+      fail($sformatf("%s: BIST not answered once", what));
     else begin
       cycles = command_log[0].presented - command_log[0].accepted;
-      if (cycles != 649 - frames)
-        fail($sformatf("test_clk stopped in state %0d: BIST answered after %0d clk cycles and %0d capture frames, expected %0d",
-                       state, cycles, frames, 649 - frames));
+      if (cycles != 649 - pulses)
+        fail($sformatf("%s: BIST answered after %0d clk cycles and %0d frames, expected %0d", what, cycles, frames,
+                       649 - pulses));
     end
+  endtask
+
+  // In test mode every bank runs on its own shift clock, so clk running through
+  // capture frames must not move a bank ahead of the others. A swap-out takes
+  // one word from each bank in the same cycle and would never finish.
+  task automatic swap_entry(int frames);
+    write_all(0, 1);
+    command_log.delete();
+    command_queue.push_back(command_for(OP_SWAP_OUT, 0, 2, 0));
+    wait_accepted(1);
+    ticks(3);
+
+    clk_run = 0;
+    @(negedge clk);
+    wait_frame_state(0);
+    test_clk_run = 0;
+    @(negedge test_clk);
+    #(test_period_ns * 3);
+    test_mode = 1;
+    #(test_period_ns * 3);
+
+    // The engine rests while clk runs in test mode, because every input reads
+    // as 0 there and a handshake it counted would not take place. Its first
+    // commit afterwards uses the last sample before the stop, when only the
+    // swap-out was outstanding.
+    engine_on = 0;
+    clk_run = 1;
+    test_clk_run = 1;
+    repeat (frames)
+      do begin
+        @(posedge test_clk);
+        #(test_period_ns * 0.25);
+      end while (!scan_frame);
+    test_clk_run = 0;
+    @(negedge test_clk);
+    clk_run = 0;
+    wait (!clk);
+    #(test_period_ns * 3);
+    test_mode = 0;
+    #(test_period_ns * 3);
+    engine_on = 1;
+    clk_run = 1;
+    test_clk_run = 1;
+
+    // the response is compared by the model, and the context must hold every word
+    wait_commands();
+    if (command_log.size() != 1)
+      fail("swap-out across test mode not answered once");
+    write_all(0, 1);
+    expect_status(command_for(OP_SWAP_IN, 0, 2, 0), ST_OK, "swap-in after test mode");
+    read_all(0);
   endtask
 
   task automatic test_scan();
@@ -2396,6 +2464,15 @@ module prf_tb;
     // test mode entered with both clocks stopped, test_clk in each state of a frame
     for (int state = 0; state < 5; state++)
       stopped_entry(state, 6);
+
+    // test_clk held in the high phase of a capture pulse while test_mode rises
+    stopped_entry(0, 6, 1);
+
+    // scan_en sampled high at one frame start
+    stopped_entry(0, 6, 0, 1);
+
+    // clk running through capture frames in the middle of a swap-out
+    swap_entry(2);
   endtask
 
   initial begin
@@ -2420,7 +2497,7 @@ module prf_tb;
 
     fork
       forever #(period_ns / 2) clk = ~clk & clk_run;
-      forever #(test_period_ns / 2) test_clk = ~test_clk & test_clk_run;
+      forever #(test_period_ns / 2) if (!test_clk_hold) test_clk = ~test_clk & test_clk_run;
       begin
         #(period_ns * 1.0 * cycle_limit + 1000.0);
         fail("watchdog: simulation time ran out");

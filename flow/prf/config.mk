@@ -7,7 +7,6 @@ export SYNTH_HDL_FRONTEND = slang
 
 # the bank is hardened on its own and placed four times
 export SYNTH_BLACKBOXES = prf_bank
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_blackboxes.tcl
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib

@@ -70,7 +70,6 @@ set scan_band_height 2.16
 # clock tree and repair, in ps
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set top_clock_mux u_top_clock_mux?u_mux
 set tree_macros {fakeram7_64x256}
 set bank_clock_buffer BUFx4_ASAP7_75t_L

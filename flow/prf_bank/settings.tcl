@@ -41,7 +41,6 @@ set scan_band_height 2.16
 # clock tree and repair, in ps
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 20
 set hold_margin 12
 # The clock guard takes its port registers from every port but these, which

@@ -34,6 +34,9 @@ step reset_xsim flow/checks/reset_xsim.sh
 # proofs behind the scan-frame multicycle paths
 step formal bash tests/formal/run.sh
 
+# clock gates of both levels, from the RTL and the synthesis hook
+step clock_gating flow/checks/clock_gating.sh
+
 # the bank through placement, with its floorplan and scan check at global placement
 step bank_flow make --no-print-directory ci-flow
 step bank_placed make --no-print-directory check-bank views-bank

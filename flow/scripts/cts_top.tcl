@@ -1,5 +1,6 @@
 source flow/scripts/open.tcl
 source flow/scripts/clock_guard.tcl
+source flow/scripts/macro_clocks.tcl
 source flow/scripts/bank_clocks.tcl
 read_libraries {SS FF}
 open_stage placed
@@ -26,22 +27,11 @@ proc output_net {pattern} {
   error "[[lindex $found 0] getName] drives no net"
 }
 
-# The context RAMs' clock pins leave the top's clock net for the build, so
-# that the tree builder does not give them a macro tree of their own.
+# the context RAMs' clock gates
 set top_clock [output_net $top_clock_mux]
-set ram_pins {}
-foreach inst [macros] {
-  if {[[$inst getMaster] getName] ni $tree_macros} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $top_clock} {
-      $iterm disconnect
-      lappend ram_pins $iterm
-    }
-  }
-}
-puts "cts: [llength $ram_pins] context RAM clock pins off the tree"
+set ram_gates [detach_macro_gates \
+  [lmap inst [macros] {expr {[[$inst getMaster] getName] in $tree_macros ? $inst : [continue]}}] $top_clock]
+puts "cts: [llength [concat {*}[dict values $ram_gates]]] context RAM clock gates off the tree"
 
 # the clock multiplexers of the banks and of the top
 set bank_muxes [bank_clock_muxes]
@@ -97,83 +87,25 @@ detailed_placement
 
 # The tree builder balanced the five multiplexer inputs against the trees
 # behind them and strung 100 delay buffers on clk. Only the top's register
-# clock gets a tree. The nets to the multiplexers and from them to the bank
-# pins are buffered for slew, then balanced below.
+# clock and the gated clocks below it get a tree. The nets to the
+# multiplexers and from them to the bank pins are buffered for slew, then
+# balanced below.
+set tree_nets [list [$top_clock getName]]
+foreach iterm [$top_clock getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "cts: [expr {[llength $tree_nets] - 1}] gated clocks below [$top_clock getName]"
 clock_tree_synthesis \
-  -clk_nets [list [$top_clock getName]] \
+  -clk_nets [join $tree_nets " "] \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -repair_clock_nets
 
-# ungated part of the top's tree
-set free_nets [list $top_clock]
-for {set index 0} {$index < [llength $free_nets]} {incr index} {
-  foreach iterm [[lindex $free_nets $index] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [$master getName]]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend free_nets [$output getNet]
-        }
-      }
-    }
-  }
-}
-
-# Each context RAM hangs on a buffer of its own, fed from the net two levels
-# above the leaf buffer of the nearest ungated flops.
-foreach inst [macros] {
-  set pins [lmap iterm $ram_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
-  if {[llength $pins] == 0} {
-    continue
-  }
-  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-  set nearest {}
-  set best 1e30
-  foreach net [lrange $free_nets 1 end] {
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set leaf 1
-      }
-    }
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    if {!$leaf || $driver eq ""} {
-      continue
-    }
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $driver
-    }
-  }
-  if {$nearest eq ""} {
-    error "no ungated leaf buffer for [$inst getName]"
-  }
-  set buffer $nearest
-  for {set level 0} {$level < 2} {incr level} {
-    set feed [[lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-    set buffer [lindex [lmap iterm [$feed getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    if {$buffer eq "" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
-      break
-    }
-  }
-  foreach iterm $pins {
-    $iterm connect $feed
-  }
-  lassign [$nearest getLocation] x y
-  set name [string map {/ _ . _} [$inst getName]]
-  insert_buffer -buffer_cell $macro_clock_buffer -net [$feed getName] \
-    -load_pins [lmap iterm $pins {format %s/%s [$inst getName] [[$iterm getMTerm] getName]}] \
-    -location [list [microns $x] [microns $y]] -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-  foreach iterm $pins {
-    [$iterm getNet] setSigType CLOCK
-  }
-  puts [format "cts: %s clocked from %s beside %s, %.1f um from its pins" [$inst getName] \
-    [$feed getName] [$nearest getName] [microns $best]]
-}
+attach_macro_gates $ram_gates $top_clock
 
 # Each shift clock leaves its gate through a buffer beside the gate. On the
 # top of runs/top_route_7.rst an ICGx1 drove bank 2's 114 um net alone, which

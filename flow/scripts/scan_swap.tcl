@@ -21,6 +21,15 @@ if {[llength $block_pins] > 0} {
 }
 puts "scan swap: scan enable on net [$scan_enable getName]"
 
+proc driver_cell {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc excluded {name} {
   foreach pattern $::scan_excluded {
     if {[string match $pattern $name]} {
@@ -59,6 +68,37 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
+
+# Synthesis ties SE low on the clock gates that it adds. Each joins the scan
+# enable, so that its registers shift, unless its level keeps it out of scan.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [excluded [$inst getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  set driver [driver_cell $net]
+  if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
+    error "[$inst getName]/SE is on [$net getName], neither the scan enable nor a tie-low"
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  lappend ties $driver
+  incr gates
+}
+foreach tie [lsort -unique $ties] {
+  set net [[lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan swap: $gates clock gates joined the scan enable"
 
 set remaining {}
 foreach inst [$block getInsts] {
