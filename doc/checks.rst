@@ -244,7 +244,7 @@ OpenSTA's power analysis does not follow case analysis by itself, and gave the h
 
 The factor of 1.25 is applied to the solved drop. The grid is linear and every instance is a current source of its power over the supply voltage, so the drop at 1.25 times the power is exactly 1.25 times the drop at 1.0 times, node by node. The script solves at 1.0 times and scales every node's drop, which equals scaling every instance's power, leakage and macros included, where a frame shortened to 6.4 ns would scale only the switching and internal power. What the factor leaves out is the shape of the current. The drop is static, an average over the frame, while each group draws its current within its 0.8 ns pulse, so the drop in a bank during its pulse is several times the average and is not analysed. Capture frames, in which all five groups pulse on one edge, glitches and test patterns whose fill toggles more often than random data are not part of the workload either.
 
-The bank is fed at its M6 supply pins, which the solver takes as sources by default. The top is fed at the points that ``[power] sources`` of ``signoff/prf.toml`` names on M9, each a 5 um square, and over its whole M9 pins while that table names none, as ``signoff`` does. ``TOP_CONFIG`` names another configuration to take the points from. With points at every crossing of a net's own M8 and M9 straps (20 for VDD, 30 for VSS), given so, the drop on the placed top and on its ``stitch.odb`` differed from the feed over the whole pins by at most 1 uV at any node. M8 and M9 therefore carry almost no drop in the solver's model. The script takes them at the flow's resistances (``set_parasitics``, 8.4e-3 and 8.9e-3 from the extraction rules), while ``signoff``'s own ``ir`` sets 0.401 ohm per square on M7 to M9, so the script's figure for the top is the lower of the two. With the bump points in ``signoff/prf.toml`` and the M8 straps of the fill stage, the top read 0.626% on VDD and 0.596% on VSS at 1.25 times the shift power (runs/top_route_3.rst). With M8 and M9 straps every 5 um and denser M7 over the banks, it read 0.502% on VDD and 0.445% on VSS (runs/top_route_5.rst).
+The bank is fed at its M6 supply pins, which the solver takes as sources by default. The top is fed at the points that ``[power] sources`` of ``signoff/prf.toml`` names on M9, each a 5 um square, and over its whole M9 pins while that table names none, as ``signoff`` does. ``TOP_CONFIG`` names another configuration to take the points from. Fed at every crossing of a net's own M8 and M9 straps, the placed top's drop differed from the feed over the whole pins by at most 1 uV at any node (runs/top_route_3.rst), so M8 and M9 carry almost no drop in the solver's model. The script takes them at the flow's resistances (``set_parasitics``, 8.4e-3 and 8.9e-3 from the extraction rules), while ``signoff``'s own ``ir`` sets 0.401 ohm per square on M7 to M9, so the script's figure for the top is the lower of the two.
 
 Before solving, the flow's ``check_supplies`` must pass, so every supply pin is on a net and each net passes ``check_power_grid``. After solving, the solver's total power must equal the workload's within 0.5%, because an instance off the grid would draw no current without a message. Every SPEF name must be found in the database too, as in the flat timing. The stage databases before fill fail the first test, because the buffers of placement repair, the clock tree and hold repair are connected to the supplies only in the fill stage (8,234 supply pins on ``build/prf_bank/cts.odb``). The runs below on stage databases therefore used copies after ``global_connect``, while ``final.odb`` passes as it is, and the top's copy also had the nets renamed that share a name with their buffer (see Flat timing), whose SPEF failed the name check otherwise.
 

@@ -50,26 +50,23 @@ peak = "checkpoint"
 # its clock pin and leakage alone. Each is raised to the specification's 3.5 mW
 # for a macro accessed every cycle, although the peak parks no context.
 #
-# Bumps on a 50 um pitch, alternating VDD and VSS, stand where each net's M9
-# stripes cross its bump-pitch M8 stripes: 20 VDD and 30 VSS over the block.
+# Bumps on a 50 um pitch, alternating VDD and VSS: each net's bumps form a
+# 70.7 um grid, the two grids offset by half a step in x and y. The pdn stage
+# derives the array from the floorplan (flow/scripts/bump_array.tcl), stops
+# if these sources differ from it, and checks that each stands on a crossing
+# of its own net's M8 and M9 straps.
 [power]
 workload = "test=workload"
 from_ns = "peak_${peak}_start_ns"
 to_ns = "peak_${peak}_end_ns"
 macro_mw.fakeram7_64x256 = 1.22
 sources.VDD = [
-  ["M9", 39.66, 39.66], ["M9", 89.66, 39.66], ["M9", 139.66, 39.66], ["M9", 189.66, 39.66], ["M9", 239.66, 39.66],
-  ["M9", 289.66, 39.66], ["M9", 339.66, 39.66], ["M9", 389.66, 39.66], ["M9", 439.66, 39.66], ["M9", 489.66, 39.66],
-  ["M9", 39.66, 89.66], ["M9", 89.66, 89.66], ["M9", 139.66, 89.66], ["M9", 189.66, 89.66], ["M9", 239.66, 89.66],
-  ["M9", 289.66, 89.66], ["M9", 339.66, 89.66], ["M9", 389.66, 89.66], ["M9", 439.66, 89.66], ["M9", 489.66, 89.66],
+  ["M9", 25.19, 11.77], ["M9", 95.89, 11.77], ["M9", 166.59, 11.77], ["M9", 237.29, 11.77], ["M9", 307.99, 11.77], ["M9", 378.69, 11.77], ["M9", 449.39, 11.77],
+  ["M9", 25.19, 82.47], ["M9", 95.89, 82.47], ["M9", 166.59, 82.47], ["M9", 237.29, 82.47], ["M9", 307.99, 82.47], ["M9", 378.69, 82.47], ["M9", 449.39, 82.47],
 ]
 sources.VSS = [
-  ["M9", 14.66, 14.66], ["M9", 64.66, 14.66], ["M9", 114.66, 14.66], ["M9", 164.66, 14.66], ["M9", 214.66, 14.66],
-  ["M9", 264.66, 14.66], ["M9", 314.66, 14.66], ["M9", 364.66, 14.66], ["M9", 414.66, 14.66], ["M9", 464.66, 14.66],
-  ["M9", 14.66, 64.66], ["M9", 64.66, 64.66], ["M9", 114.66, 64.66], ["M9", 164.66, 64.66], ["M9", 214.66, 64.66],
-  ["M9", 264.66, 64.66], ["M9", 314.66, 64.66], ["M9", 364.66, 64.66], ["M9", 414.66, 64.66], ["M9", 464.66, 64.66],
-  ["M9", 14.66, 114.66], ["M9", 64.66, 114.66], ["M9", 114.66, 114.66], ["M9", 164.66, 114.66], ["M9", 214.66, 114.66],
-  ["M9", 264.66, 114.66], ["M9", 314.66, 114.66], ["M9", 364.66, 114.66], ["M9", 414.66, 114.66], ["M9", 464.66, 114.66],
+  ["M9", 60.54, 47.12], ["M9", 131.24, 47.12], ["M9", 201.94, 47.12], ["M9", 272.64, 47.12], ["M9", 343.34, 47.12], ["M9", 414.04, 47.12], ["M9", 484.74, 47.12],
+  ["M9", 60.54, 117.82], ["M9", 131.24, 117.82], ["M9", 201.94, 117.82], ["M9", 272.64, 117.82], ["M9", 343.34, 117.82], ["M9", 414.04, 117.82], ["M9", 484.74, 117.82],
 ]
 
 # the banks are hardened once and placed four times

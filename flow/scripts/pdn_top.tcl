@@ -1,4 +1,5 @@
 source flow/scripts/open.tcl
+source flow/scripts/bump_array.tcl
 read_libraries
 open_stage tap
 
@@ -8,21 +9,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails and M5 and M6 straps as in the bank, M7 straps over the whole
-# block, and M8 and M9 from the bumps. The bumps alternate VDD and VSS at
-# the bump pitch, and the straps alternate five times between a VDD and a
-# VSS bump, so that every bump stands on a strap crossing of its net. Top
-# straps are pins, for the bumps.
+# block, and M8 and M9 from the bumps (flow/scripts/bump_array.tcl). pdngen
+# starts each layer's straps with VSS, centred at the offset from the core's
+# corner, so the offsets put a VDD strap under the first VDD bump. Top straps
+# are pins, for the bumps.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
-set half_pitch [expr {$bump_pitch / 2}]
-set strap_step [expr {$half_pitch / 5}]
-foreach layer {M8 M9} {
-  add_pdn_stripe -grid core -layer $layer -width 1.6 -spacing [expr {$strap_step - 1.6}] \
-    -pitch [expr {2 * $strap_step}] -offset [expr {$half_pitch / 2 - 2 * $strap_step}]
+set strap_pitch [strap_pitch]
+set core [[ord::get_db_block] getCoreArea]
+lassign [lindex [bump_array] 0] net first_x first_y
+foreach layer {M8 M9} origin [list [expr {$first_y - [microns [$core yMin]]}] [expr {$first_x - [microns [$core xMin]]}]] {
+  set offset [expr {fmod($origin - $strap_pitch / 2 + 10 * $strap_pitch, $strap_pitch)}]
+  add_pdn_stripe -grid core -layer $layer -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] \
+    -pitch $strap_pitch -offset [format %.3f $offset]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -56,4 +59,5 @@ add_pdn_connect -grid rams -layers {M4 M5}
 pdngen
 
 check_supplies
+check_bumps signoff/prf.toml
 save_stage pdn
