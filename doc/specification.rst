@@ -229,7 +229,7 @@ read and write port of ``fakeregfile_64x64``  ``ICGx3``  ``prf_ckpt_ram``    ``r
 every other register group under an enable    ``ICGx1``  synthesis           the group's enable, ORed with its synchronous reset  45    89
 ============================================  =========  ==================  ===================================================  ====  ===
 
-Synthesis (``flow/scripts/synth_clock_gates.tcl``) turns each synchronous reset into a multiplexer, so that a register with a reset and an enable loads under their OR, and then gives each enable one gate with Yosys's ``clockgate``. Its gates have SE tied low until scan insertion joins them to the internal scan enable. One of the top's 89 is in the generator, on its frame-kind registers, and keeps SE low. A macro clock pin takes 25 fF, so the macros' gates are ``ICGx3``. ``flow/checks/clock_gating.sh`` counts the register bits behind a gate and the macro clock pins on one at each level.
+Synthesis (``flow/scripts/synth_clock_gates.tcl``) turns each synchronous reset into a multiplexer, so that a register with a reset and an enable loads under their OR, and then gives each enable one gate with Yosys's ``clockgate``. Its gates have SE tied low until scan insertion joins them to the internal scan enable. One of the top's 89 is in the generator, on its frame-kind registers, and keeps SE low. A macro clock pin takes 25 fF, so the macros' gates are ``ICGx3``. The tree builder balances the gated clocks against the free registers only coarsely, so after the build each gate at the top whose registers come more than half a buffer from the free registers' mean gets delay buffers at its clock pin or moves up a level of the tree (``flow/scripts/gated_clocks.tcl``). ``flow/checks/clock_gating.sh`` counts the register bits behind a gate and the macro clock pins on one at each level.
 
 Shift-clock generator
 ~~~~~~~~~~~~~~~~~~~~~

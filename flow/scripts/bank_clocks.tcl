@@ -26,15 +26,21 @@ proc bank_latency {corner} {
   return $mean
 }
 
-# the top's registers' mean clock arrival, late (max) or early (min)
+# The top's registers' mean clock arrival, late (max) or early (min). In
+# the scan modes the functional inputs read as 0, so the gates whose enables
+# come only from them pass no edge in capture, and STA gives their registers
+# no arrival. Those are left out of the mean.
 proc top_mean_arrival {side} {
   set total 0.0
   set count 0
   foreach pin [get_pins -hierarchical */CLK] {
     set cell [get_cells -of_objects $pin]
     if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]] && ![string match u_shift_clock_gen* [get_full_name $cell]]} {
-      set total [expr {$total + [get_property $pin arrival_${side}_rise]}]
-      incr count
+      set arrival [get_property $pin arrival_${side}_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
     }
   }
   if {$count == 0} {

@@ -1,6 +1,6 @@
 source flow/scripts/open.tcl
 source flow/scripts/clock_guard.tcl
-source flow/scripts/macro_clocks.tcl
+source flow/scripts/gated_clocks.tcl
 read_libraries {SS FF}
 open_stage placed
 read_constraints

@@ -1,6 +1,6 @@
 source flow/scripts/open.tcl
 source flow/scripts/clock_guard.tcl
-source flow/scripts/macro_clocks.tcl
+source flow/scripts/gated_clocks.tcl
 source flow/scripts/bank_clocks.tcl
 read_libraries {SS FF}
 open_stage placed
@@ -86,24 +86,24 @@ foreach register $registers {
 detailed_placement
 
 # The tree builder balanced the five multiplexer inputs against the trees
-# behind them and strung 100 delay buffers on clk. Only the top's register
-# clock and the gated clocks below it get a tree. The nets to the
-# multiplexers and from them to the bank pins are buffered for slew, then
-# balanced below.
-set tree_nets [list [$top_clock getName]]
-foreach iterm [$top_clock getITerms] {
-  set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-puts "cts: [expr {[llength $tree_nets] - 1}] gated clocks below [$top_clock getName]"
+# behind them and strung 100 delay buffers on clk, so only the top's
+# register clock gets a tree. With -clk_nets it builds each gated clock
+# apart and leaves it 100 to 170 ps behind the free registers, so the build
+# runs instead on a clock of its own at the top's multiplexer output, from
+# which it traces and balances the gated clocks itself. The SDC's clocks are
+# set aside for it and read again below. The nets to the multiplexers and
+# from them to the bank pins are buffered for slew, then balanced below.
+delete_generated_clock -all
+delete_clock -all
+set top_mux_output [lindex [lmap iterm [$top_clock getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+create_clock -name top_tree -period 1250 \
+  [get_pins [[$top_mux_output getInst] getName]/[[$top_mux_output getMTerm] getName]]
 clock_tree_synthesis \
-  -clk_nets [join $tree_nets " "] \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -repair_clock_nets
+delete_clock -all
 
 attach_macro_gates $ram_gates $top_clock
 
@@ -126,6 +126,10 @@ read_clocked_constraints {estimate_parasitics -placement}
 repair_clock_nets
 estimate_parasitics -placement
 
+# gated registers against the free ones (gated_clocks.tcl)
+balance_gated_clocks $top_clock [lmap pin [concat {*}[dict values $ram_gates]] {[$pin getInst] getName}] \
+  $bank_clock_buffer $bank_clock_step 4
+
 # Bank pins against the top's registers (bank_clocks.tcl), on the placement
 # estimate. Global routing balances them again on its routes.
 balance_bank_clocks $bank_muxes $top_mux [expr {$bank_clock_step / 2}] {estimate_parasitics -placement} cts
@@ -134,8 +138,12 @@ balance_bank_clocks $bank_muxes $top_mux [expr {$bank_clock_step / 2}] {estimate
 # arbiter to the pins and missed their 560 ps budget by 24 ps after repair,
 # and wr1_ready from hold_young_writes by 4 ps after the routed ECO, its
 # register clocked 36 ps after the port registers (runs/top_route_4.rst).
-# These launching registers take their clock from the net above their leaf
-# buffer, about one buffer earlier.
+# These launching registers take their clock from the nearest net up the
+# tree that comes one buffer earlier. Where that net comes more than one and
+# a half buffers earlier, a buffer beside the register takes the difference
+# back: on the first top with gates the net above the leaf buffer came
+# 54 ps earlier at SS, past the 50 ps port guard.
+set_case_analysis 0 [get_ports test_mode]
 foreach pattern $early_clock_registers {
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} {
@@ -143,16 +151,40 @@ foreach pattern $early_clock_registers {
     }
     set clock_pin [$inst findITerm CLK]
     set leaf [[$clock_pin getNet] getName]
-    set leaf_buffer [lindex [lmap iterm [[$clock_pin getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    set before [pin_arrival $clock_pin]
+    # up the tree until a net comes one buffer earlier
+    set net [$clock_pin getNet]
+    for {set level 0} {$level < 4} {incr level} {
+      set buffer [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+        break
+      }
+      set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      set net [$input getNet]
+      if {$before - [pin_arrival $input] >= $bank_clock_step} {
+        break
+      }
+    }
+    if {$net eq [$clock_pin getNet]} {
       error "[$inst getName] has no clock buffer above it"
     }
-    set parent [[lindex [lmap iterm [$leaf_buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
     $clock_pin disconnect
-    $clock_pin connect $parent
-    puts "cts: [$inst getName] clocked from [$parent getName] instead of $leaf"
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set early [expr {$before - [pin_arrival $clock_pin]}]
+    if {$early > 1.5 * $bank_clock_step} {
+      lassign [$inst getLocation] x y
+      set name [string map {/ _ \\ {} [ _ ] _ . _ \$ _} [$inst getName]]_clock_delay
+      insert_buffer -buffer_cell $bank_clock_buffer -net [$net getName] -load_pins [list [$inst getName]/CLK] \
+        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+      [$clock_pin getNet] setSigType CLOCK
+      estimate_parasitics -placement
+    }
+    puts [format "cts: %s clocked from %s instead of %s, %.1f ps earlier" [$inst getName] [$net getName] $leaf \
+      [expr {$before - [pin_arrival $clock_pin]}]]
   }
 }
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
 report_clock_skew -digits 1
