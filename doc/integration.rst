@@ -146,13 +146,13 @@ Memory BIST has no pins. It is started by a command and answers on the response 
 Power
 -----
 
-The block has one VDD and one VSS. Both are fed from the chip's bumps on a 50 um pitch, alternating VDD and VSS, through the block's own M9 and M8 straps. Each net's bumps form a square grid of 70.7 um, and the two grids are offset by 35.35 um in x and y, so every bump's four nearest neighbours, 49.99 um away, are of the other net. The straps are 1.6 um wide, M8 running east-west and M9 north-south, VDD and VSS alternating every 5.05 um (seven pairs to one grid step), and the supply pins of the hand-off LEF are the M9 straps. Every bump stands on a crossing of its own net's M8 and M9 straps, which gives 14 VDD and 14 VSS bumps over the block. The positions below, in um from the block's origin, are the feed points of the block's sign-off (``signoff/prf.toml``), and the pdn stage stops if they differ from the array that ``flow/scripts/bump_array.tcl`` derives from the floorplan.
+The block has one VDD and one VSS. Both are fed from the chip's bumps on a 50 um pitch, alternating VDD and VSS, through the block's own M9 and M8 straps. Each net's bumps form a square grid of 70.71 um, and the two grids are offset by 35.35 um in x and y, so every bump's four nearest neighbours, 50.00 um away, are of the other net. The straps are 2.0 um wide, the deck's widest, M8 running east-west and M9 north-south, VDD and VSS alternating every 3.214 um (eleven pairs to one grid step), and the supply pins of the hand-off LEF are the M9 straps. Every bump stands on a crossing of its own net's M8 and M9 straps, which gives 14 VDD and 14 VSS bumps over the block. The positions below, in um from the block's origin, are the feed points of the block's sign-off (``signoff/prf.toml``), and the pdn stage stops if they differ from the array that ``flow/scripts/bump_array.tcl`` derives from the floorplan.
 
 =====  =====  ========================================  ==============
 net    bumps  x                                         y
 =====  =====  ========================================  ==============
-VDD    14     25.19 to 449.39, every 70.70              11.77, 82.47
-VSS    14     60.54 to 484.74, every 70.70              47.12, 117.82
+VDD    14     25.16 to 449.41, every 70.71              11.77, 82.48
+VSS    14     60.51 to 484.76, every 70.71              47.12, 117.83
 =====  =====  ========================================  ==============
 
 The chip's part of the drop ends at the bumps, and the block's IR budget starts there. Static drop may reach 3% of the supply at 1.25 times the power of each workload. The top takes 2.25% of it, from the bumps to the bank pins and to its own cells, and each bank 0.75% from its pins in (Specification, section Power grid and IR drop).

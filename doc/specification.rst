@@ -468,11 +468,11 @@ M1, M2  east-west    followpin rails on every row, both levels
 M5      north-south  stripes of 0.12 um at a 5.4 um pitch, both levels
 M6      east-west    stripes of 0.288 um at a 5.4 um pitch, both levels, and the bank's supply pins
 M7      north-south  straps of 0.544 um from M8 down to the band's M6 stripes, at 10.8 um for each net, and over the banks at 5.4 um to their M6 pins
-M8      east-west    straps of 1.6 um, VDD and VSS alternating every 5.05 um
+M8      east-west    straps of 2.0 um, VDD and VSS alternating every 3.214 um
 M9      north-south  as M8, fed from bumps on a 50 um pitch that alternate VDD and VSS
 ======  ===========  ==============================================================================
 
-The macros' M4 rails join the M5 stripes that cross them. The bumps alternate VDD and VSS at a 50 um pitch, so each net's bumps lie on a square grid of 70.7 um, offset from the other net's by half a step in x and y. Seven pairs of straps fit in one step, so every bump stands on a crossing of its own net's M8 and M9 straps (Integration, section Power). The top's analysis is fed at the bump positions on M9, and the bank's at its M6 pins.
+The macros' M4 rails join the M5 stripes that cross them. The bumps alternate VDD and VSS at a 50 um pitch, so each net's bumps lie on a square grid of 70.71 um, offset from the other net's by half a step in x and y. Eleven pairs of straps fit in one step, so every bump stands on a crossing of its own net's M8 and M9 straps (Integration, section Power). The top's analysis is fed at the bump positions on M9, and the bank's at its M6 pins.
 
 Static drop may reach 3% of the supply on each rail at 1.25 times the power of each workload. Because the levels' drops add, the budget is split between them, and because static drop scales with current, each share is held at 1.0 times the power to 1/1.25 of its value.
 

@@ -51,7 +51,7 @@ peak = "checkpoint"
 # for a macro accessed every cycle, although the peak parks no context.
 #
 # Bumps on a 50 um pitch, alternating VDD and VSS: each net's bumps form a
-# 70.7 um grid, the two grids offset by half a step in x and y. The pdn stage
+# 70.71 um grid, the two grids offset by half a step in x and y. The pdn stage
 # derives the array from the floorplan (flow/scripts/bump_array.tcl), stops
 # if these sources differ from it, and checks that each stands on a crossing
 # of its own net's M8 and M9 straps.
@@ -61,12 +61,12 @@ from_ns = "peak_${peak}_start_ns"
 to_ns = "peak_${peak}_end_ns"
 macro_mw.fakeram7_64x256 = 1.22
 sources.VDD = [
-  ["M9", 25.19, 11.77], ["M9", 95.89, 11.77], ["M9", 166.59, 11.77], ["M9", 237.29, 11.77], ["M9", 307.99, 11.77], ["M9", 378.69, 11.77], ["M9", 449.39, 11.77],
-  ["M9", 25.19, 82.47], ["M9", 95.89, 82.47], ["M9", 166.59, 82.47], ["M9", 237.29, 82.47], ["M9", 307.99, 82.47], ["M9", 378.69, 82.47], ["M9", 449.39, 82.47],
+  ["M9", 25.16, 11.77], ["M9", 95.87, 11.77], ["M9", 166.58, 11.77], ["M9", 237.28, 11.77], ["M9", 307.99, 11.77], ["M9", 378.70, 11.77], ["M9", 449.41, 11.77],
+  ["M9", 25.16, 82.48], ["M9", 95.87, 82.48], ["M9", 166.58, 82.48], ["M9", 237.28, 82.48], ["M9", 307.99, 82.48], ["M9", 378.70, 82.48], ["M9", 449.41, 82.48],
 ]
 sources.VSS = [
-  ["M9", 60.54, 47.12], ["M9", 131.24, 47.12], ["M9", 201.94, 47.12], ["M9", 272.64, 47.12], ["M9", 343.34, 47.12], ["M9", 414.04, 47.12], ["M9", 484.74, 47.12],
-  ["M9", 60.54, 117.82], ["M9", 131.24, 117.82], ["M9", 201.94, 117.82], ["M9", 272.64, 117.82], ["M9", 343.34, 117.82], ["M9", 414.04, 117.82], ["M9", 484.74, 117.82],
+  ["M9", 60.51, 47.12], ["M9", 131.22, 47.12], ["M9", 201.93, 47.12], ["M9", 272.64, 47.12], ["M9", 343.35, 47.12], ["M9", 414.05, 47.12], ["M9", 484.76, 47.12],
+  ["M9", 60.51, 117.83], ["M9", 131.22, 117.83], ["M9", 201.93, 117.83], ["M9", 272.64, 117.83], ["M9", 343.35, 117.83], ["M9", 414.05, 117.83], ["M9", 484.76, 117.83],
 ]
 
 # the banks are hardened once and placed four times

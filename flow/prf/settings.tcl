@@ -31,6 +31,10 @@ set north_groups {
 set max_routing_layer M7
 set supply_pin_layer M9
 set bump_pitch 50.0
+# M8 and M9 straps: the deck's widest (2 um) with 1.21 um between the nets,
+# eleven VDD-VSS pairs to one step of a net's bump grid (flow/scripts/bump_array.tcl)
+set strap_width 2.0
+set strap_pairs 11
 # the core grid's straps end this far above a bank's north edge, in um
 set bank_strap_clearance 1.08
 

@@ -1,16 +1,18 @@
 # The bump array over the block. Bumps stand on a 50 um pitch and alternate
 # VDD and VSS, so each net's bumps form a square grid of bump_pitch * sqrt(2)
 # turned by 45 degrees against the other net's. The array is centred on the
-# die. The M8 and M9 straps alternate with seven pairs to one grid step, so
-# every bump stands on a crossing of its own net's straps.
+# die. The M8 and M9 straps alternate with an odd number of pairs to one grid
+# step (strap_pairs), so every bump stands on a crossing of its own net's
+# straps.
 
 proc bump_grid_step {} {
-  # per-net grid, rounded to 0.07 um so that it holds seven strap pairs on the 0.01 um grid
-  return [expr {round($::bump_pitch * sqrt(2) / 0.07) * 0.07}]
+  # rounded so that a strap pitch is a whole number of nanometres
+  set unit [expr {0.001 * $::strap_pairs}]
+  return [expr {round($::bump_pitch * sqrt(2) / $unit) * $unit}]
 }
 
 proc strap_pitch {} {
-  return [expr {[bump_grid_step] / 7}]
+  return [expr {[bump_grid_step] / $::strap_pairs}]
 }
 
 # {net x y} of every bump over the die, VDD first

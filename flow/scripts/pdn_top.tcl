@@ -24,7 +24,7 @@ set core [[ord::get_db_block] getCoreArea]
 lassign [lindex [bump_array] 0] net first_x first_y
 foreach layer {M8 M9} origin [list [expr {$first_y - [microns [$core yMin]]}] [expr {$first_x - [microns [$core xMin]]}]] {
   set offset [expr {fmod($origin - $strap_pitch / 2 + 10 * $strap_pitch, $strap_pitch)}]
-  add_pdn_stripe -grid core -layer $layer -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] \
+  add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
     -pitch $strap_pitch -offset [format %.3f $offset]
 }
 add_pdn_connect -grid core -layers {M1 M2}
