@@ -82,3 +82,10 @@ eco-route-1-top,prf,eco (copy),+11.3,0.0,+6.2,-,0,-,-,"eco.tcl of this change on
 repeat-1-bank,prf_bank,detailed_route (x2),-,-,-,0,0,-,-,"flow of 2d52207 from empty build folders in two paths at 8 threads: every stage from synthesis to detailed routing wrote the same DEF, netlist and SPEF (both placements mirrored 7,766 cells); both ECOs stopped on DRT-1231 at the same pin and were stopped unfinished; one detailed route ran again after the machine ran out of memory (runs/repeat_1.rst)"
 repeat-1-top,prf,global_route (x2),-,-,-,0,-,-,-,"flow of e76f6e0 (name-order mirroring) from empty top build folders in two paths at 8 threads against release 1.1 bank views: every stage from synthesis to global routing wrote the same DEF and netlist; both detailed routes were stopped by the machine running out of memory and not compared (runs/repeat_1.rst)"
 eco-guard-1,prf_bank,eco (copy),+79.2,0.0,+14.0,-,0,-,-,"eco.tcl of dfd8467 (guard bands, clock guard, routing change) on repeat-1-bank's detailed routing at 8 threads: two rounds in 23 min (894 and 28 cells), hold -7.3 to +14.0 ps at FF, no DRT-1231, clock guard worst 15.0 ps of 50; hold buffers 6.13% of cell area (runs/eco_route_1.rst)"
+gating-bank-1,prf_bank,cts,5.9,0.0,6.9,-,-,-,-,"gated RTL at 5 threads; clock guard 17.8 ps SS, 13.3 ps FF; worst setup from rst_n into gate enables (runs/clock_gating_1.rst)"
+gating-top-1,prf,cts (stopped),-23.1,-,11.6,-,-,-,-,"clock guard failed: -clk_nets leaves the 88 gated clocks unbalanced, port registers 77.0 ps, group 4 133.3 ps at SS (runs/clock_gating_1.rst)"
+gating-top-2,prf,cts (stopped),-14.3,-,11.3,-,-,-,-,"clock guard failed with -balance_levels: 90.5 ps, 147.0 ps (runs/clock_gating_1.rst)"
+gating-top-3,prf,cts (stopped),-59.8,-,11.3,-,-,-,-,"clock guard failed with gates moved up by lateness: 114.9 ps, 172.7 ps (runs/clock_gating_1.rst)"
+gating-top-4,prf,cts (stopped),-18.4,-,11.9,-,-,-,-,"clock guard failed with the tree on its own clock at the multiplexer: 55.5 ps, 103.4 ps (runs/clock_gating_1.rst)"
+gating-top-5,prf,cts (stopped),5.5,-,11.8,-,-,-,-,"clock guard failed after balance_gated_clocks: 54.1 ps (hold_young_reads), 94.4 ps (runs/clock_gating_1.rst)"
+gating-top-6,prf,cts,5.7,-,11.8,-,-,-,-,"clock guard passes: 40.4 ps SS, 46.8 ps FF, group 4 65.0 and 59.1 ps; repeated with the same figures (runs/clock_gating_1.rst)"

@@ -1,0 +1,68 @@
+Clock gating throughout, and the top's gated clock tree
+=======================================================
+
+The requirement asks for clock gating throughout. Before this change ``prf_clock_gate`` stood only in the bank entries and in the shift-clock generator. All ten macros were clocked in every cycle, and every other register that holds under an enable did so through a multiplexer on the free clock. The power record (``runs/power_peak.rst``) gave each ``fakeregfile_64x64`` 4.43 mW in every window, 4.30 mW of it from its two clock pins, against 0.1 mW for an idle macro in the specification.
+
+Fix
+---
+
+Each macro port now takes its clock from an ``ICGx3`` opened by the port's own enable (``prf_macro_clock_gate`` in ``prf_ckpt_ram`` and ``prf_ctx_ram``). Every other register group under an enable is gated in synthesis by ``flow/scripts/synth_clock_gates.tcl``, which turns synchronous resets into multiplexers and then puts one ``ICGx1`` on each enable with Yosys's ``clockgate``. Scan insertion joins the gates' SE pins to the internal scan enable, except in the generator. ``flow/checks/clock_gating.sh`` counts the result.
+
+``flow/checks/clock_gating.sh`` on the RTL of commit 94eb1f7 without the synthesis hook (``GATES=rtl``), and on the RTL of commit b6696a3 as the flow builds it:
+
+======================================  =============  =============  =============  =============
+figure                                  bank before    bank after     top before     top after
+======================================  =============  =============  =============  =============
+clock gates in the RTL                  64             68             5              7
+clock gates added in synthesis          0              45             0              89
+register bits behind a gate             4,096          4,408          0              3,673
+register bits under an enable, ungated  312            0              3,673          0
+register bits loading every cycle       112            112            309            309
+macro clock pins on a gate              0 of 4         4 of 4         0 of 2         2 of 2
+======================================  =============  =============  =============  =============
+
+The largest groups that were ungated are the response buffers' queues (2,048 bits), the read data outputs (512), the write ports' data and the swap engine's port and swap-in registers (256 each) at the top, and in the bank the two read data registers, the spill data and the restore word (64 each) and the 32 select bits. The top's 309 free bits and the bank's 112 load in every cycle.
+
+The power of each workload after the change has not been measured yet: it needs the routed design of a complete run.
+
+Bank
+----
+
+On a placed bank of the gated RTL at 5 threads the tree stage ended at +5.9 ps of setup at SS and +6.9 ps of hold at FF, against +80.0 and +8.4 ps on the previous RTL. Its worst paths now run from ``rst_n`` and ``mnt_ckpt`` into gate enables, since a gate is clocked earlier than its registers and a register's reset joins its enable. The clock guard read 17.8 ps at SS and 13.3 ps at FF (50 ps allowed). The macros' gates hang two levels above the nearest leaf buffer::
+
+    cts: u_ckpt_ram0/u_regfile gates clocked from clknet_0_clk_regs beside clkbuf_3_2__f_clk_regs, 49.5 um from the first gate
+
+Top
+---
+
+The top's tree stage ran on a placed top of the gated RTL at 5 threads, with the bank's views from its tree stage (``BANK_VIEW_STAGE=cts``). Each line below changes one thing from the line above it. Setup is at SS and hold at FF after the stage's repair; the guard figures are the worst port register from the port mean and the spread of shift group 4, at SS.
+
+===================================================================  =========  ========  ==============  ===========  =======
+tree                                                                 setup ps   hold ps   port registers  group 4      guard
+===================================================================  =========  ========  ==============  ===========  =======
+``-clk_nets`` with the root and every gated clock                    -23.1      11.6      77.0 ps         133.3 ps     fail
+as above, ``-balance_levels``                                        -14.3      11.3      90.5 ps         147.0 ps     fail
+``-clk_nets``, each gate moved up the tree by its lateness           -59.8      11.3      114.9 ps        172.7 ps     fail
+no ``-clk_nets``, a clock of its own at the multiplexer output       -18.4      11.9      55.5 ps         103.4 ps     fail
+and each gate delayed or moved up to the free registers' mean        5.5        11.8      54.1 ps         94.4 ps      fail
+and the early ready registers climb to a net one buffer earlier      5.7        11.8      40.4 ps         65.0 ps      pass
+===================================================================  =========  ========  ==============  ===========  =======
+
+With ``-clk_nets`` the tree builder builds each gated clock apart and does not balance it against the free registers. Moving gates up by their lateness loaded the upper nets of the tree, and the repair of those nets made everything later. With a clock of its own at the top multiplexer's output the builder traces the gated clocks and balances them coarsely, as in the bank, and leaves the 256-bit groups up to 45 ps early and the one-bit gates 20 ps late. ``balance_gated_clocks`` then corrected each gate against the free registers' mean::
+
+    cts: gated clocks pass 0, free registers at 478.5 ps, worst gate 65.5 ps off, 45 gates delayed, 9 moved up
+    cts: gated clocks pass 1, free registers at 478.5 ps, worst gate 38.4 ps off, 23 gates delayed, 1 moved up
+    cts: gated clocks pass 2, free registers at 478.5 ps, worst gate 15.8 ps off, 1 gates delayed, 0 moved up
+    cts: gated clocks pass 3, free registers at 478.5 ps, worst gate 15.8 ps off, 0 gates delayed, 0 moved up
+
+The net above the leaf buffer of ``hold_young_reads`` came 54 ps before the port mean on this tree. The registers clocked early for the ready outputs now take the first net up the tree that comes one buffer earlier at the net's own pins, but on this tree the registers came out only 4.3 and 5.5 ps earlier than on their leaves, because the wire to that net is long. Whether the ready outputs meet their budgets is not known until the routed run. The passing stage, once more from the same inputs, gave the same figures::
+
+    clock guard: cts ss: 1160 port registers, mean 499.6 ps, worst 40.4 ps (u_cmd_unit/bank_write_withhold[0]$_SDFF_PN0_/CLK at 540.1 ps), 0 over 50.0 ps, shift skew 65.0 ps in group 4
+    clock guard: cts ff: 1160 port registers, mean 297.2 ps, worst 46.8 ps (u_cmd_unit/bank_write_withhold[0]$_SDFF_PN0_/CLK at 344.0 ps), 0 over 50.0 ps, shift skew 59.1 ps in group 4
+
+``doc/images/clock_gates_1_prf_cts.png`` shows that top after its tree stage. The top's registers now come later than in release 1.1: the free registers' mean was 478.5 ps at SS (late, on ``clk``) and the port mean 499.6 ps.
+
+Not checked here
+----------------
+
+The bench, coverage and mutants ran on the gated RTL (``signoff run signoff/prf.toml --only design,bench,mutants``: mutants 93.3%, control mutants 100%, survivors 4 and 16). These runs stopped at the tree stage. Routing, sign-off, the chains, the shift simulation, BIST on the final netlists and the power of each workload were not run on the gated design in this record.

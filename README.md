@@ -6,7 +6,7 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 The picture shows the top level routed to GDS by the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank of that run is in doc/images/signoff_clean_2_prf_bank_final.png (the same picture as in the second clean run).
 
-**Status: release 1.1 does not rebuild. A clean `make signoff` of its commit 2d52207, from a fresh clone with an empty build/ at 8 threads, failed at the top after 5 h 44 min: sign-off's `clocks` (port register `ready_enable` 73.6 ps after the mean, against 62.5 ps) and the project's `shift_skew` (106.5 ps, against 100 ps), on a layout that differed from the release's from the bank's detailed placement on (runs/rebuild_release_1_1.rst).** The bank passed sign-off in that run, with hold at +1.5 ps at FF. Release 1.2 is to replace release 1.1 once two clean runs of one commit give the same layout and pass inside the flow's guard bands; until then release 1.1 is the last signed-off design, from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst), which gave SIGNOFF PASS at `prf_bank` (setup +77.0 ps at SS, hold +8.0 ps at FF) and `prf` (setup +12.3 ps, hold +8.2 ps) and passed every project check in 4 h 36 min. Both sign-offs are recorded in runs/signoff.csv (commit c338080). The earlier clean runs are runs/signoff_clean_1.rst and runs/signoff_clean_2.rst. `signoff/pending` is empty.
+**Status: the design at this commit has not been laid out to the end.** Since release 1.1 the RTL gates the clock of every register group that loads under an enable and of every macro port (runs/clock_gating_1.rst), the shift-clock generator keeps the first capture pulse after test mode is entered from frame state 4, and the top's M8 and M9 straps and both IR analyses take a 50 um bump array that alternates VDD and VSS (14 bumps of each net, doc/integration.rst). Synthesis, placement and the clock tree of both levels have run on it (runs/clock_gating_1.rst); routing, sign-off and the project's checks have not. Release 1.1 stays the last signed-off design, from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst), which gave SIGNOFF PASS at `prf_bank` (setup +77.0 ps at SS, hold +8.0 ps at FF) and `prf` (setup +12.3 ps, hold +8.2 ps), on the previous RTL and the previous, denser bump feed. A clean rebuild of its commit 2d52207 failed at the top (runs/rebuild_release_1_1.rst). Release 1.2 is to come from two clean runs of one commit that give the same layout and pass inside the flow's guard bands. Both sign-offs of release 1.1 are recorded in runs/signoff.csv (commit c338080). `signoff/pending` is empty.
 
 ## Release 1.1
 
@@ -26,7 +26,7 @@ Release 1.0, replaced by release 1.1, is the design of the clean `make signoff` 
 
 ## Targets and measured results
 
-All figures are from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst, row signoff-clean-3 in runs/runs.csv): sign-off of each level with `--record`, and the project's checks on the final files of both levels in the same run. Bench figures are from the bench of commit 4b227b7, which that commit holds.
+Layout figures are from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst, row signoff-clean-3 in runs/runs.csv), release 1.1, on the RTL before clock gating and on the denser bump feed: sign-off of each level with `--record`, and the project's checks on the final files of both levels in the same run. They are not yet figures of this commit's design. Bench figures are from the bench of commit 4b227b7, which that commit holds; the bench of this commit passes every run (runs/clock_gating_1.rst). The clock gating row is of this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,6 +46,7 @@ All figures are from the clean `make signoff` of commit 55702fa (runs/signoff_cl
 | scan chains | 16, within 5%, lockup latch at each crossing | 16 chains of 1,377 or 1,378 cells (0.07%), a lockup latch at each of the 16 crossings | `flow/checks/chains.sh`; runs/signoff_clean_3.rst |
 | staggered shift simulation, 16 chains | passes on the final netlist | passes on the final netlists of both levels, with planned `scan_en` (4,142 frames, 44,210 scan_out bits, 110,230 cell checks) and with `scan_en` changing at random points of every frame (4,180 frames, 8,362 changes) | `flow/checks/scan_shift.sh`; runs/signoff_clean_3.rst |
 | BIST on all ten macros | passes on the final netlist | passes on the final netlists of both levels at once in six runs, and with a fault planted in `u_bank0.u_ckpt_ram0` and one in `u_ctx_ram1` reports exactly those two macros failed | `flow/checks/bist_netlist.sh`; runs/signoff_clean_3.rst |
+| clock gating | used throughout: every register group under an enable and every macro port on a clock gate | bank 0 of 4,520 register bits under an enable ungated (4,408 behind a gate, 112 loading every cycle), 4 of 4 macro clock pins gated; top 0 of 3,982 (3,673 behind a gate, 309 loading every cycle), 2 of 2 | `flow/checks/clock_gating.sh`; runs/clock_gating_1.rst |
 | bank cells | about 24,000 planned | 22,482 at synthesis, 25,584 placed | runs/signoff_clean_3.rst |
 | top cells of its own | about 33,000 at synthesis | 33,179 at synthesis, 39,063 placed; 112,636 cells in the block with its four banks, buffers and ties aside (sign-off's count over all levels); the block's planning figure is about 140,000 placed cells (doc/specification.rst, Cell budget) | runs/top_synthesis.rst; runs/signoff_clean_3.rst |
 | bank outline | 3:2 at 54%, at most 7,360 um2 | 103.95 x 70.74 um (7,353 um2) | runs/signoff_clean_3.rst |
@@ -59,8 +60,12 @@ RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is t
 
 ## Open items
 
+- The gated design of this commit has not been routed or signed off; its timing, hold-buffer share, chains, shift simulation, BIST on the final netlists and the power of each workload are not measured. The power figures of runs/power_peak.rst are of the ungated design.
+- The IR figures above rest on the previous feed of 20 VDD and 30 VSS bumps. With 14 of each on the 50 um array the straps are 2.0 um wide, the deck's widest, and the drop has not been measured.
+- The registers clocked early for the ready outputs (`hold_young_reads`, `hold_young_writes`) came out only 4.3 and 5.5 ps earlier than their leaves on the gated top's tree (runs/clock_gating_1.rst); whether the ready outputs meet their budgets is not known until a routed run.
+- Checkpoint macro writes and shadow copies are clocked on their gates; mutants 4 and 16 (either clocked on the falling edge) survive, and tb/plan.rst lists them as not observable at the pins.
 - Two clean runs of one commit have not yet been shown to give the same layout. Detailed placement now mirrors cells in name order in place of `optimize_mirroring`, whose order followed memory addresses, and each stage run twice from one input wrote the same DEF, netlist and SPEF in every stage compared so far: the bank from synthesis to detailed routing and the top from synthesis to global routing (runs/repeat_1.rst). The top's detailed routing, both levels' ECO and the last stages were not compared.
-- The flow's guard bands (setup and hold 10 ps, port register arrival 50 ps, shift group skew 85 ps; doc/guard_bands.rst) have not yet been through a whole run; the clock guard's figures were measured on the layout of release 1.1 only.
+- The flow's guard bands (setup and hold 10 ps, port register arrival 50 ps, shift group skew 85 ps; doc/guard_bands.rst) have not yet been through a whole run; the clock guard was measured on the layout of release 1.1 and at the tree stage of the gated design (runs/clock_gating_1.rst).
 - Hold at FF keeps +8.0 ps in the bank and +8.2 ps at the top in sign-off, and +7.3 ps in flat timing (runs/signoff_clean_3.rst).
 - Flat setup at SS reads 2.0 ps below sign-off's at the top (+10.3 against +12.3 ps); the difference was not looked into.
 - At FF the corrected flat check picks a reference register next to sign-off's (`g_port[0].data[52]` against `g_port[0].data[31]` in the first clean run), not the same one.
@@ -77,7 +82,7 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the bank's flow with its floorplan check, and early sign-off of both levels; it ends with a line of passed and failed steps |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the four-state reset simulation, the generator's proofs, the clock gating count, the bank's flow with its floorplan check, and early sign-off of both levels; it ends with a line of passed and failed steps |
 | `make` | synthesis and placement of both levels, with the floorplan check of each |
 | `make route-bank`, `make views-bank`, `make route-top` | single levels to GDS, and the bank's abstract, timing views and layout for the top |
 | `make band-tracks` | east-west tracks against demand at cuts through the top's band |
