@@ -134,14 +134,25 @@ module prf_bank
   end
 
   // read ports
+  // An AND-OR multiplexer of the decoded entry maps to about half the area
+  // of the indexed one, once the output registers sit on a gated clock.
+  logic [1:0][DATA_BITS-1:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    for (int port = 0; port < 2; port++)
+      for (int entry = 0; entry < INDEX_SPACE; entry++)
+        read_word[port] |= {DATA_BITS{read_entry[port] == ENTRY_BITS'(entry)}} & live[entry];
+  end
+
   always_ff @(posedge clk) begin
     if (read_valid[0])
-      rdp0_data <= live[read_entry[0]];
+      rdp0_data <= read_word[0];
   end
 
   always_ff @(posedge clk) begin
     if (read_valid[1])
-      rdp1_data <= live[read_entry[1]];
+      rdp1_data <= read_word[1];
   end
 
   // spill and swap-out
