@@ -25,8 +25,52 @@ The largest groups that were ungated are the response buffers' queues (2,048 bit
 
 The power of each workload after the change has not been measured yet: it needs the routed design of a complete run.
 
-Bank
-----
+Bank synthesis and the first clean run
+--------------------------------------
+
+The first clean ``make signoff`` of the gated design (commit 6de3f52, from a fresh clone with an empty build folder, 11 threads and 3 beside) stopped at the bank's detailed routing, which refused to start: global routing had left setup at -311.5 ps at SS and hold at -266.4 ps at both corners after repair. Global routing had no overflow left, but its demand was 449,775 against 369,710 for the previous RTL's bank (59.7% against 51.5% of the resources), and the detours it took to remove its overflow gave nets of 8 to 25 pins, all within 30 um, between 136 and 484 ps of wire delay at FF::
+
+    2   47.0   10.8   18.1   44.9 ^ clkbuf_0_clk/Y (BUFx12f_ASAP7_75t_L)
+    7   13.3   18.2  136.2  181.1 ^ clkbuf_1_0__f_clk/Y (BUFx12f_ASAP7_75t_L)
+
+The bank had 29,195 instances at stitching against 25,998 for the previous RTL, and synthesis accounted for most of the difference: the indexed read ``live[read_entry]``, once its output registers sit on a gated clock and lose their hold multiplexer, mapped to about 2,800 more cells.
+
+=================================================  ======  ========
+bank synthesis                                     cells   um2
+=================================================  ======  ========
+previous RTL, no gates                             22,486  3,357.7
+gated, indexed read                                25,275  3,528.6
+gated, read registers left out of the gates        22,743  3,381.3
+read registers gated in the RTL, indexed read      26,469  3,595.0
+gated, AND-OR read of the decoded entry            21,433  3,208.5
+=================================================  ======  ========
+
+The RTL now reads through an AND-OR multiplexer (commit 92d9168). The top's synthesis shrank with the gates, from 33,179 cells (6,863.8 um2) to 30,083 (6,567.9 um2).
+
+The second clean ``make signoff`` (commit 92d9168, 11 threads) reached the bank's global routing with 4,019 um2 of design area at stitching (4,071 for the previous RTL), but the router had not finished removing overflow after 34 minutes, against under 3 minutes for the previous RTL, and the run was stopped there. Half-perimeter wire length at stitching, summed over each kind of net (the database's units, for comparison only):
+
+===========================  =================  ===================  =================
+nets                         previous RTL       6de3f52              92d9168
+===========================  =================  ===================  =================
+clock                        20,212 (787 nets)  28,911 (1,010 nets)  27,125 (969 nets)
+signal                       145,364            164,797              163,913
+scan inputs (within signal)  48,311             not measured         54,290
+===========================  =================  ===================  =================
+
+Global routing alone on the stitched banks, with the flow's layer adjustments and ten congestion iterations in place of fifty:
+
+==================================  ========================  =====  ========
+bank                                time                      usage  overflow
+==================================  ========================  =====  ========
+previous RTL                        15 s                      51.5%  0
+92d9168, clock nets' rules removed  60 s                      64.4%  267
+92d9168, as the flow has it         over 7 min, not finished  -      -
+==================================  ========================  =====  ========
+
+The 159 clock nets with the tree's double-spacing rule (135 for the previous RTL) hold the router in its congestion iterations, and the gated bank needs 20% more routing than the previous one even without them, M5 most (60.6% against 43.4%). The cause of the extra signal wire length has not been found.
+
+Bank tree
+---------
 
 On a placed bank of the gated RTL at 5 threads the tree stage ended at +5.9 ps of setup at SS and +6.9 ps of hold at FF, against +80.0 and +8.4 ps on the previous RTL. Its worst paths now run from ``rst_n`` and ``mnt_ckpt`` into gate enables, since a gate is clocked earlier than its registers and a register's reset joins its enable. The clock guard read 17.8 ps at SS and 13.3 ps at FF (50 ps allowed). The macros' gates hang two levels above the nearest leaf buffer::
 

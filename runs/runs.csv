@@ -89,3 +89,6 @@ gating-top-3,prf,cts (stopped),-59.8,-,11.3,-,-,-,-,"clock guard failed with gat
 gating-top-4,prf,cts (stopped),-18.4,-,11.9,-,-,-,-,"clock guard failed with the tree on its own clock at the multiplexer: 55.5 ps, 103.4 ps (runs/clock_gating_1.rst)"
 gating-top-5,prf,cts (stopped),5.5,-,11.8,-,-,-,-,"clock guard failed after balance_gated_clocks: 54.1 ps (hold_young_reads), 94.4 ps (runs/clock_gating_1.rst)"
 gating-top-6,prf,cts,5.7,-,11.8,-,-,-,-,"clock guard passes: 40.4 ps SS, 46.8 ps FF, group 4 65.0 and 59.1 ps; repeated with the same figures (runs/clock_gating_1.rst)"
+gated-clean-1,prf_bank,global_route,-311.5,-,-266.4,0,-,4360,-,"first clean make signoff of the gated design (6de3f52, 11 threads): detailed routing refused; global routing demand 59.7% against 51.5% for the previous RTL, detours gave 136 to 484 ps of wire delay; bank synthesis 25,275 cells against 22,486 (runs/clock_gating_1.rst)"
+gated-clean-2,prf_bank,global_route (stopped),-,-,-,-,-,4019,-,"second clean make signoff of the gated design (92d9168, AND-OR read, 11 threads): bank global routing still removing overflow after 34 min (previous RTL under 3 min), stopped; clock HPWL +34%, signal +13% at stitching (runs/clock_gating_1.rst)"
+gated-grx-1,prf_bank,global_route (scratch),-,-,-,267,-,-,-,"global routing alone on 92d9168's stitched bank, ten congestion iterations: 60 s and 267 overflow with the clock nets' spacing rules removed, over 7 min unfinished with them; previous RTL 15 s, 0 (runs/clock_gating_1.rst)"

@@ -6,7 +6,7 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 The picture shows the top level routed to GDS by the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank of that run is in doc/images/signoff_clean_2_prf_bank_final.png (the same picture as in the second clean run).
 
-**Status: the design at this commit has not been laid out to the end.** Since release 1.1 the RTL gates the clock of every register group that loads under an enable and of every macro port (runs/clock_gating_1.rst), the shift-clock generator keeps the first capture pulse after test mode is entered from frame state 4, and the top's M8 and M9 straps and both IR analyses take a 50 um bump array that alternates VDD and VSS (14 bumps of each net, doc/integration.rst). Synthesis, placement and the clock tree of both levels have run on it (runs/clock_gating_1.rst); routing, sign-off and the project's checks have not. Release 1.1 stays the last signed-off design, from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst), which gave SIGNOFF PASS at `prf_bank` (setup +77.0 ps at SS, hold +8.0 ps at FF) and `prf` (setup +12.3 ps, hold +8.2 ps), on the previous RTL and the previous, denser bump feed. A clean rebuild of its commit 2d52207 failed at the top (runs/rebuild_release_1_1.rst). Release 1.2 is to come from two clean runs of one commit that give the same layout and pass inside the flow's guard bands. Both sign-offs of release 1.1 are recorded in runs/signoff.csv (commit c338080). `signoff/pending` is empty.
+**Status: the design at this commit has not been laid out to the end.** Since release 1.1 the RTL gates the clock of every register group that loads under an enable and of every macro port (runs/clock_gating_1.rst), the shift-clock generator keeps the first capture pulse after test mode is entered from frame state 4, and the top's M8 and M9 straps and both IR analyses take a 50 um bump array that alternates VDD and VSS (14 bumps of each net, doc/integration.rst). Synthesis, placement and the clock tree of both levels have run on it (runs/clock_gating_1.rst). A first clean `make signoff` of commit 6de3f52 stopped at the bank's detailed routing, whose global routes had detoured around a read multiplexer that the gates had made 2,800 cells larger; the read is an AND-OR multiplexer since commit 92d9168. Routing, sign-off and the project's checks have not yet run to the end on the gated design. Release 1.1 stays the last signed-off design, from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst), which gave SIGNOFF PASS at `prf_bank` (setup +77.0 ps at SS, hold +8.0 ps at FF) and `prf` (setup +12.3 ps, hold +8.2 ps), on the previous RTL and the previous, denser bump feed. A clean rebuild of its commit 2d52207 failed at the top (runs/rebuild_release_1_1.rst). Release 1.2 is to come from two clean runs of one commit that give the same layout and pass inside the flow's guard bands. Both sign-offs of release 1.1 are recorded in runs/signoff.csv (commit c338080). `signoff/pending` is empty.
 
 ## Release 1.1
 
@@ -60,6 +60,7 @@ RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is t
 
 ## Open items
 
+- The gated bank is harder to route: at stitching its clock nets' half-perimeter wire length was 34 to 43% above the previous RTL's and its signal nets' 13% above (scan inputs 12%), and global routing either detoured (commit 6de3f52) or was still removing overflow after 34 minutes (commit 92d9168), against under 3 minutes before. Routed alone with the clock nets' double-spacing rules removed, the same bank needed 60 s and kept 267 overflow after ten iterations; with the rules it had not finished after 7 minutes (runs/clock_gating_1.rst).
 - The gated design of this commit has not been routed or signed off; its timing, hold-buffer share, chains, shift simulation, BIST on the final netlists and the power of each workload are not measured. The power figures of runs/power_peak.rst are of the ungated design.
 - The IR figures above rest on the previous feed of 20 VDD and 30 VSS bumps. With 14 of each on the 50 um array the straps are 2.0 um wide, the deck's widest, and the drop has not been measured.
 - The registers clocked early for the ready outputs (`hold_young_reads`, `hold_young_writes`) came out only 4.3 and 5.5 ps earlier than their leaves on the gated top's tree (runs/clock_gating_1.rst); whether the ready outputs meet their budgets is not known until a routed run.
