@@ -52,5 +52,7 @@ set route_setup_floor -62
 set route_hold_floor -15
 
 # Global routing keeps M2 and M3 well short of full. At the stock 0.25 on
-# every layer, detailed routing spent over an hour on M2 and M3 markers.
-set routing_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.2 M6 0.2}
+# every layer, detailed routing spent over an hour on M2 and M3 markers. The
+# gated bank needs some 20% more routing, and at 0.6 and 0.45 kept overflow
+# (runs/clock_gating_1.rst).
+set routing_adjustments {M2 0.5 M3 0.35 M4 0.3 M5 0.2 M6 0.2}

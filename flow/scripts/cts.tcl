@@ -18,6 +18,7 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 attach_macro_gates $macro_gates $clock_net
+drop_gated_tree_rules
 
 read_clocked_constraints {estimate_parasitics -placement}
 skip_scan_loops

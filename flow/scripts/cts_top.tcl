@@ -106,6 +106,7 @@ clock_tree_synthesis \
 delete_clock -all
 
 attach_macro_gates $ram_gates $top_clock
+drop_gated_tree_rules
 
 # Each shift clock leaves its gate through a buffer beside the gate. On the
 # top of runs/top_route_7.rst an ICGx1 drove bank 2's 114 um net alone, which

@@ -191,3 +191,28 @@ proc balance_gated_clocks {root skipped buffer step passes} {
   }
   unset_case_analysis [get_ports test_mode]
 }
+
+# The tree builder gives the root net of every gated clock's tree the
+# double-spacing rule of a clock root. On the gated bank 148 such nets held
+# global routing in its congestion iterations for over 17 minutes, where it
+# ended in two with the rule only on the free tree (runs/clock_gating_1.rst),
+# so the trees below the gates route at the layers' own spacing.
+proc drop_gated_tree_rules {} {
+  set dropped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    foreach net [free_tree_nets $gated] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr dropped
+      }
+    }
+  }
+  puts "cts: spacing rule taken off $dropped nets below clock gates"
+}
