@@ -92,3 +92,4 @@ gating-top-6,prf,cts,5.7,-,11.8,-,-,-,-,"clock guard passes: 40.4 ps SS, 46.8 ps
 gated-clean-1,prf_bank,global_route,-311.5,-,-266.4,0,-,4360,-,"first clean make signoff of the gated design (6de3f52, 11 threads): detailed routing refused; global routing demand 59.7% against 51.5% for the previous RTL, detours gave 136 to 484 ps of wire delay; bank synthesis 25,275 cells against 22,486 (runs/clock_gating_1.rst)"
 gated-clean-2,prf_bank,global_route (stopped),-,-,-,-,-,4019,-,"second clean make signoff of the gated design (92d9168, AND-OR read, 11 threads): bank global routing still removing overflow after 34 min (previous RTL under 3 min), stopped; clock HPWL +34%, signal +13% at stitching (runs/clock_gating_1.rst)"
 gated-grx-1,prf_bank,global_route (scratch),-,-,-,267,-,-,-,"global routing alone on 92d9168's stitched bank, ten congestion iterations: over 17 min unfinished as the flow has it; 60 s and 267 overflow without the clock nets' spacing rules, 128 s and 247 with them on the free tree only, 557 s and 0 with M2 and M3 at 0.5 and 0.35; previous RTL 15 s, 0 (runs/clock_gating_1.rst)"
+gated-bank-gr-1,prf_bank,global_route,21.2,0.0,-1.9,0,-,-,-,"RTL of 92d9168 with the spacing rule off 148 nets below clock gates and M2/M3 adjusted 0.5/0.35 (6024736), 12 threads: global routing stage 178 s, no overflow; before repair -0.3 ps setup SS, -7.1 ps hold FF (runs/clock_gating_1.rst)"
