@@ -71,6 +71,55 @@ previous RTL                                                       15 s         
 
 The clock nets with the tree's double-spacing rule (159, against 135 for the previous RTL; the tree builder gives one to the root of every gated clock's tree) hold the router in its congestion iterations. Without them on the gated trees it finishes in two minutes but keeps overflow at the flow's adjustments, and with more room on M2 and M3 it removes all overflow in nine minutes, with the rules still in place. The gated bank needs about 20% more routing than the previous one in every case, M5 most (60.6% against 43.4% of its resources). The cause of the extra signal wire length has not been found, and none of these settings has been taken through timing repair or detailed routing.
 
+With the rule taken off every net below a clock gate (``drop_gated_tree_rules`` in the tree stages) and the bank's M2 and M3 adjusted to 0.5 and 0.35 (commit 6024736), the bank of commit 92d9168's RTL went through its global routing stage at 12 threads in 178 s without overflow::
+
+    cts: spacing rule taken off 148 nets below clock gates
+    global route: overflow 0
+    global_route_unrepaired ss: setup -0.3 ps, hold 13.5 ps
+    global_route_unrepaired ff: setup 166.2 ps, hold -7.1 ps
+    global route: overflow 0 after repair
+    global_route ss: setup 21.2 ps, hold 25.2 ps
+    global_route ff: setup 178.6 ps, hold -1.9 ps
+
+The previous RTL's bank read +33.9 ps and -4.2 ps there. The more room on M2 and M3 may cost detailed routing time, which at 0.25 on every layer once spent over an hour on their markers.
+
+Bank tree
+---------
+
+On a placed bank of the gated RTL at 5 threads the tree stage ended at +5.9 ps of setup at SS and +6.9 ps of hold at FF, against +80.0 and +8.4 ps on the previous RTL. Its worst paths now run from ``rst_n`` and ``mnt_ckpt`` into gate enables, since a gate is clocked earlier than its registers and a register's reset joins its enable. The clock guard read 17.8 ps at SS and 13.3 ps at FF (50 ps allowed). The macros' gates hang two levels above the nearest leaf buffer::
+
+    cts: u_ckpt_ram0/u_regfile gates clocked from clknet_0_clk_regs beside clkbuf_3_2__f_clk_regs, 49.5 um from the first gate
+
+Top
+---
+
+The top's tree stage ran on a placed top of the gated RTL at 5 threads, with the bank's views from its tree stage (``BANK_VIEW_STAGE=cts``). Each line below changes one thing from the line above it. Setup is at SS and hold at FF after the stage's repair; the guard figures are the worst port register from the port mean and the spread of shift group 4, at SS.
+
+===================================================================  =========  ========  ==============  ===========  =======
+tree                                                                 setup ps   hold ps   port registers  group 4      guard
+===================================================================  =========  ========  ==============  ===========  =======
+``-clk_nets`` with the root and every gated clock                    -23.1      11.6      77.0 ps         133.3 ps     fail
+as above, ``-balance_levels``                                        -14.3      11.3      90.5 ps         147.0 ps     fail
+``-clk_nets``, each gate moved up the tree by its lateness           -59.8      11.3      114.9 ps        172.7 ps     fail
+no ``-clk_nets``, a clock of its own at the multiplexer output       -18.4      11.9      55.5 ps         103.4 ps     fail
+and each gate delayed or moved up to the free registers' mean        5.5        11.8      54.1 ps         94.4 ps      fail
+and the early ready registers climb to a net one buffer earlier      5.7        11.8      40.4 ps         65.0 ps      pass
+===================================================================  =========  ========  ==============  ===========  =======
+
+With ``-clk_nets`` the tree builder builds each gated clock apart and does not balance it against the free registers. Moving gates up by their lateness loaded the upper nets of the tree, and the repair of those nets made everything later. With a clock of its own at the top multiplexer's output the builder traces the gated clocks and balances them coarsely, as in the bank, and leaves the 256-bit groups up to 45 ps early and the one-bit gates 20 ps late. ``balance_gated_clocks`` then corrected each gate against the free registers' mean::
+
+    cts: gated clocks pass 0, free registers at 478.5 ps, worst gate 65.5 ps off, 45 gates delayed, 9 moved up
+    cts: gated clocks pass 1, free registers at 478.5 ps, worst gate 38.4 ps off, 23 gates delayed, 1 moved up
+    cts: gated clocks pass 2, free registers at 478.5 ps, worst gate 15.8 ps off, 1 gates delayed, 0 moved up
+    cts: gated clocks pass 3, free registers at 478.5 ps, worst gate 15.8 ps off, 0 gates delayed, 0 moved up
+
+The net above the leaf buffer of ``hold_young_reads`` came 54 ps before the port mean on this tree. The registers clocked early for the ready outputs now take the first net up the tree that comes one buffer earlier at the net's own pins, but on this tree the registers came out only 4.3 and 5.5 ps earlier than on their leaves, because the wire to that net is long. Whether the ready outputs meet their budgets is not known until the routed run. The passing stage, once more from the same inputs, gave the same figures::
+
+    clock guard: cts ss: 1160 port registers, mean 499.6 ps, worst 40.4 ps (u_cmd_unit/bank_write_withhold[0]$_SDFF_PN0_/CLK at 540.1 ps), 0 over 50.0 ps, shift skew 65.0 ps in group 4
+    clock guard: cts ff: 1160 port registers, mean 297.2 ps, worst 46.8 ps (u_cmd_unit/bank_write_withhold[0]$_SDFF_PN0_/CLK at 344.0 ps), 0 over 50.0 ps, shift skew 59.1 ps in group 4
+
+``doc/images/clock_gates_1_prf_cts.png`` shows that top after its tree stage. The top's registers now come later than in release 1.1: the free registers' mean was 478.5 ps at SS (late, on ``clk``) and the port mean 499.6 ps.
+
 Not checked here
 ----------------
 
