@@ -81,7 +81,13 @@ With the rule taken off every net below a clock gate (``drop_gated_tree_rules`` 
     global_route ss: setup 21.2 ps, hold 25.2 ps
     global_route ff: setup 178.6 ps, hold -1.9 ps
 
-The previous RTL's bank read +33.9 ps and -4.2 ps there. The more room on M2 and M3 may cost detailed routing time, which at 0.25 on every layer once spent over an hour on their markers.
+The previous RTL's bank read +33.9 ps and -4.2 ps there. Detailed routing then took 961 s at 12 threads and ended with no violation, at +16.7 ps of setup at SS and +0.5 ps of hold at FF on the extracted routes, before the ECO that closes hold to its guard band::
+
+    detailed route: 0 violations
+    detailed_route ss: setup 16.7 ps, hold 25.6 ps
+    detailed_route ff: setup 175.0 ps, hold 0.5 ps
+
+``doc/images/clock_gates_1_prf_bank_detailed_route.png`` shows that bank. The ECO, the final stages and sign-off were not run on it.
 
 Bank tree
 ---------

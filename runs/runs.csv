@@ -93,3 +93,4 @@ gated-clean-1,prf_bank,global_route,-311.5,-,-266.4,0,-,4360,-,"first clean make
 gated-clean-2,prf_bank,global_route (stopped),-,-,-,-,-,4019,-,"second clean make signoff of the gated design (92d9168, AND-OR read, 11 threads): bank global routing still removing overflow after 34 min (previous RTL under 3 min), stopped; clock HPWL +34%, signal +13% at stitching (runs/clock_gating_1.rst)"
 gated-grx-1,prf_bank,global_route (scratch),-,-,-,267,-,-,-,"global routing alone on 92d9168's stitched bank, ten congestion iterations: over 17 min unfinished as the flow has it; 60 s and 267 overflow without the clock nets' spacing rules, 128 s and 247 with them on the free tree only, 557 s and 0 with M2 and M3 at 0.5 and 0.35; previous RTL 15 s, 0 (runs/clock_gating_1.rst)"
 gated-bank-gr-1,prf_bank,global_route,21.2,0.0,-1.9,0,-,-,-,"RTL of 92d9168 with the spacing rule off 148 nets below clock gates and M2/M3 adjusted 0.5/0.35 (6024736), 12 threads: global routing stage 178 s, no overflow; before repair -0.3 ps setup SS, -7.1 ps hold FF (runs/clock_gating_1.rst)"
+gated-bank-dr-1,prf_bank,detailed_route,16.7,0.0,0.5,0,0,4033,-,"gated-bank-gr-1 through detailed routing at 12 threads: 961 s, 0 violations, setup +16.7 ps SS, hold +0.5 ps FF before the ECO (runs/clock_gating_1.rst, doc/images/clock_gates_1_prf_bank_detailed_route.png)"

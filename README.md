@@ -60,7 +60,7 @@ RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is t
 
 ## Open items
 
-- The gated bank is harder to route: at stitching its clock nets' half-perimeter wire length was 34 to 43% above the previous RTL's and its signal nets' 13% above (scan inputs 12%), and global routing either detoured (commit 6de3f52) or was still removing overflow after 34 minutes (commit 92d9168), against under 3 minutes before. Routed alone with the clock nets' double-spacing rules removed, the same bank needed 60 s and kept 267 overflow after ten iterations; with the rules it had not finished after 17 minutes, and with more room on M2 and M3 it ended without overflow in 9 minutes. With the rules off the trees below the gates and that room, the bank's global routing stage passed in 178 s at +21.2 ps of setup and -1.9 ps of hold after repair (runs/clock_gating_1.rst); its detailed routing has not been run to the end.
+- The gated bank is harder to route: at stitching its clock nets' half-perimeter wire length was 34 to 43% above the previous RTL's and its signal nets' 13% above (scan inputs 12%), and global routing either detoured (commit 6de3f52) or was still removing overflow after 34 minutes (commit 92d9168), against under 3 minutes before. Routed alone with the clock nets' double-spacing rules removed, the same bank needed 60 s and kept 267 overflow after ten iterations; with the rules it had not finished after 17 minutes, and with more room on M2 and M3 it ended without overflow in 9 minutes. With the rules off the trees below the gates and that room, the bank's global routing stage passed in 178 s at +21.2 ps of setup and -1.9 ps of hold after repair, and detailed routing at 12 threads in 961 s with no violation, at +16.7 ps of setup and +0.5 ps of hold (runs/clock_gating_1.rst); the bank's ECO, final stages and sign-off and the whole top have not been run on this flow.
 - The gated design of this commit has not been routed or signed off; its timing, hold-buffer share, chains, shift simulation, BIST on the final netlists and the power of each workload are not measured. The power figures of runs/power_peak.rst are of the ungated design.
 - The IR figures above rest on the previous feed of 20 VDD and 30 VSS bumps. With 14 of each on the 50 um array the straps are 2.0 um wide, the deck's widest, and the drop has not been measured.
 - The registers clocked early for the ready outputs (`hold_young_reads`, `hold_young_writes`) came out only 4.3 and 5.5 ps earlier than their leaves on the gated top's tree (runs/clock_gating_1.rst); whether the ready outputs meet their budgets is not known until a routed run.
