@@ -37,7 +37,7 @@ proc top_mean_arrival {side} {
     set cell [get_cells -of_objects $pin]
     if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]] && ![string match u_shift_clock_gen* [get_full_name $cell]]} {
       set arrival [get_property $pin arrival_${side}_rise]
-      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      if {[clocked_arrival $arrival]} {
         set total [expr {$total + $arrival}]
         incr count
       }

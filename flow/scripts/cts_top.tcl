@@ -35,7 +35,7 @@ puts "cts: [llength [concat {*}[dict values $ram_gates]]] context RAM clock gate
 
 # the clock multiplexers of the banks and of the top
 set bank_muxes [bank_clock_muxes]
-set top_mux [[lindex [lmap iterm [$top_clock getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+set top_mux [[net_driver $top_clock] getInst]
 
 
 # Each bank's multiplexer stands beside the bank's clk pin, so that its
@@ -95,7 +95,7 @@ detailed_placement
 # from them to the bank pins are buffered for slew, then balanced below.
 delete_generated_clock -all
 delete_clock -all
-set top_mux_output [lindex [lmap iterm [$top_clock getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+set top_mux_output [net_driver $top_clock]
 create_clock -name top_tree -period 1250 \
   [get_pins [[$top_mux_output getInst] getName]/[[$top_mux_output getMTerm] getName]]
 clock_tree_synthesis \
@@ -156,11 +156,10 @@ foreach pattern $early_clock_registers {
     # up the tree until a net comes one buffer earlier
     set net [$clock_pin getNet]
     for {set level 0} {$level < 4} {incr level} {
-      set buffer [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-      if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      set input [buffer_above $net]
+      if {$input eq ""} {
         break
       }
-      set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
       set net [$input getNet]
       if {$before - [pin_arrival $input] >= $bank_clock_step} {
         break
@@ -174,11 +173,7 @@ foreach pattern $early_clock_registers {
     estimate_parasitics -placement
     set early [expr {$before - [pin_arrival $clock_pin]}]
     if {$early > 1.5 * $bank_clock_step} {
-      lassign [$inst getLocation] x y
-      set name [string map {/ _ \\ {} [ _ ] _ . _ \$ _} [$inst getName]]_clock_delay
-      insert_buffer -buffer_cell $bank_clock_buffer -net [$net getName] -load_pins [list [$inst getName]/CLK] \
-        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-      [$clock_pin getNet] setSigType CLOCK
+      delay_clock_pin $clock_pin $net $bank_clock_buffer clock_delay
       estimate_parasitics -placement
     }
     puts [format "cts: %s clocked from %s instead of %s, %.1f ps earlier" [$inst getName] [$net getName] $leaf \

@@ -50,6 +50,29 @@ proc free_tree_nets {root} {
   return $free_nets
 }
 
+proc cell_inputs {inst} {
+  return [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# the input pin of the buffer that drives a clock net, or "" at the root
+proc buffer_above {net} {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [lindex [cell_inputs [$driver getInst]] 0]
+}
+
+# A delay buffer of the given cell beside a clock pin, between it and net.
+proc delay_clock_pin {clock_pin net cell name} {
+  set inst [$clock_pin getInst]
+  set name [string map {/ _ \\ {} [ _ ] _ . _ $ _} [$inst getName]]_$name
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [pin_names [list $clock_pin]] \
+    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+  [$clock_pin getNet] setSigType CLOCK
+}
+
 # Each macro's gates hang on the net two levels above the leaf buffer of the
 # nearest ungated flops, which the gate's own delay brings level with them.
 proc attach_macro_gates {gates root} {
@@ -66,10 +89,11 @@ proc attach_macro_gates {gates root} {
           set leaf 1
         }
       }
-      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      set driver [net_driver $net]
       if {!$leaf || $driver eq ""} {
         continue
       }
+      set driver [$driver getInst]
       lassign [$driver getLocation] x y
       set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
       if {$distance < $best} {
@@ -80,13 +104,10 @@ proc attach_macro_gates {gates root} {
     if {$nearest eq ""} {
       error "no ungated leaf buffer for $name"
     }
-    set buffer $nearest
-    for {set level 0} {$level < 2} {incr level} {
-      set feed [[lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-      set buffer [lindex [lmap iterm [$feed getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-      if {$buffer eq "" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
-        break
-      }
+    set feed [[lindex [cell_inputs $nearest] 0] getNet]
+    set input [buffer_above $feed]
+    if {$input ne ""} {
+      set feed [$input getNet]
     }
     foreach clock_pin $clock_pins {
       $clock_pin connect $feed
@@ -126,7 +147,7 @@ proc mean_arrival {iterms} {
   set count 0
   foreach iterm $iterms {
     set arrival [pin_arrival $iterm]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    if {[clocked_arrival $arrival]} {
       set total [expr {$total + $arrival}]
       incr count
     }
@@ -138,7 +159,6 @@ proc mean_arrival {iterms} {
 }
 
 proc balance_gated_clocks {root skipped buffer step passes} {
-  set block [ord::get_db_block]
   set_case_analysis 0 [get_ports test_mode]
   for {set pass 0} {$pass < $passes} {incr pass} {
     set target [mean_arrival [net_registers $root]]
@@ -162,16 +182,11 @@ proc balance_gated_clocks {root skipped buffer step passes} {
         set error [expr {$target - $late}]
         set worst [expr {max($worst, abs($error))}]
         if {$error > $step / 2} {
-          lassign [$gate getLocation] x y
-          set name [string map {/ _ \\ {} [ _ ] _ . _} [$gate getName]]_clock_delay$pass
-          insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins [list [$gate getName]/CLK] \
-            -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-          [[$gate findITerm CLK] getNet] setSigType CLOCK
+          delay_clock_pin $iterm $net $buffer clock_delay$pass
           incr delayed
         } elseif {$error < -$step / 2} {
-          set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-          if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-            set input [lindex [lmap pin [[$driver getInst] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+          set input [buffer_above $net]
+          if {$input ne ""} {
             set gain [expr {[pin_arrival $iterm] - [pin_arrival $input]}]
             if {abs($error + $gain) < abs($error)} {
               $iterm disconnect

@@ -60,6 +60,10 @@ proc net_loads {net} {
 proc net_driver {net} {
   return [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
 }
+# STA reports an unclocked pin's arrival as INF or -INF
+proc clocked_arrival {arrival} {
+  return [expr {[string is double -strict $arrival] && abs($arrival) < 1e6}]
+}
 proc pin_names {iterms} {
   return [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }

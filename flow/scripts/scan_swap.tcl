@@ -21,15 +21,6 @@ if {[llength $block_pins] > 0} {
 }
 puts "scan swap: scan enable on net [$scan_enable getName]"
 
-proc driver_cell {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 proc excluded {name} {
   foreach pattern $::scan_excluded {
     if {[string match $pattern $name]} {
@@ -82,7 +73,10 @@ foreach inst [$block getInsts] {
   if {$net eq $scan_enable} {
     continue
   }
-  set driver [driver_cell $net]
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    set driver [$driver getInst]
+  }
   if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
     error "[$inst getName]/SE is on [$net getName], neither the scan enable nor a tie-low"
   }
