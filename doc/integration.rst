@@ -151,8 +151,8 @@ The block has one VDD and one VSS. Both are fed from the chip's bumps on a 50 um
 =====  =====  ========================================  ==============
 net    bumps  x                                         y
 =====  =====  ========================================  ==============
-VDD    14     25.16 to 449.41, every 70.71              11.77, 82.48
-VSS    14     60.51 to 484.76, every 70.71              47.12, 117.83
+VDD    14     16.47 to 440.72, every 70.71              11.77, 82.48
+VSS    14     51.82 to 476.07, every 70.71              47.12, 117.83
 =====  =====  ========================================  ==============
 
 The chip's part of the drop ends at the bumps, and the block's IR budget starts there. Static drop may reach 3% of the supply at 1.25 times the power of each workload. The top takes 2.25% of it, from the bumps to the bank pins and to its own cells, and each bank 0.75% from its pins in (Specification, section Power grid and IR drop).

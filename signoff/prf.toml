@@ -61,12 +61,12 @@ from_ns = "peak_${peak}_start_ns"
 to_ns = "peak_${peak}_end_ns"
 macro_mw.fakeram7_64x256 = 1.22
 sources.VDD = [
-  ["M9", 25.16, 11.77], ["M9", 95.87, 11.77], ["M9", 166.58, 11.77], ["M9", 237.28, 11.77], ["M9", 307.99, 11.77], ["M9", 378.70, 11.77], ["M9", 449.41, 11.77],
-  ["M9", 25.16, 82.48], ["M9", 95.87, 82.48], ["M9", 166.58, 82.48], ["M9", 237.28, 82.48], ["M9", 307.99, 82.48], ["M9", 378.70, 82.48], ["M9", 449.41, 82.48],
+  ["M9", 16.47, 11.77], ["M9", 87.18, 11.77], ["M9", 157.89, 11.77], ["M9", 228.59, 11.77], ["M9", 299.30, 11.77], ["M9", 370.01, 11.77], ["M9", 440.72, 11.77],
+  ["M9", 16.47, 82.48], ["M9", 87.18, 82.48], ["M9", 157.89, 82.48], ["M9", 228.59, 82.48], ["M9", 299.30, 82.48], ["M9", 370.01, 82.48], ["M9", 440.72, 82.48],
 ]
 sources.VSS = [
-  ["M9", 60.51, 47.12], ["M9", 131.22, 47.12], ["M9", 201.93, 47.12], ["M9", 272.64, 47.12], ["M9", 343.35, 47.12], ["M9", 414.05, 47.12], ["M9", 484.76, 47.12],
-  ["M9", 60.51, 117.83], ["M9", 131.22, 117.83], ["M9", 201.93, 117.83], ["M9", 272.64, 117.83], ["M9", 343.35, 117.83], ["M9", 414.05, 117.83], ["M9", 484.76, 117.83],
+  ["M9", 51.82, 47.12], ["M9", 122.53, 47.12], ["M9", 193.24, 47.12], ["M9", 263.95, 47.12], ["M9", 334.66, 47.12], ["M9", 405.36, 47.12], ["M9", 476.07, 47.12],
+  ["M9", 51.82, 117.83], ["M9", 122.53, 117.83], ["M9", 193.24, 117.83], ["M9", 263.95, 117.83], ["M9", 334.66, 117.83], ["M9", 405.36, 117.83], ["M9", 476.07, 117.83],
 ]
 
 # the banks are hardened once and placed four times
