@@ -126,6 +126,19 @@ The net above the leaf buffer of ``hold_young_reads`` came 54 ps before the port
 
 ``doc/images/clock_gates_1_prf_cts.png`` shows that top after its tree stage. The top's registers now come later than in release 1.1: the free registers' mean was 478.5 ps at SS (late, on ``clk``) and the port mean 499.6 ps.
 
+Top at commit 2d821c5
+---------------------
+
+With the AND-OR bank (101.95 x 69.39 um from its smaller synthesis, a block 492.53 um wide), the spacing rule taken off 136 nets below the top's gates and the bank's views from its tree stage, the top's tree stage at 12 threads passes its clock guard::
+
+    cts: gated clocks pass 3, free registers at 527.8 ps, worst gate 15.7 ps off, 0 gates delayed, 0 moved up
+    cts ss: setup 12.3 ps, hold 16.9 ps
+    cts ff: setup 179.4 ps, hold 11.8 ps
+    clock guard: cts ss: 1160 port registers, mean 519.9 ps, worst 26.7 ps (u_cmd_unit/bank_write_withhold[3]$_SDFF_PN0_/CLK at 546.6 ps), 0 over 50.0 ps, shift skew 60.0 ps
+    clock guard: cts ff: 1160 port registers, mean 301.7 ps, worst 33.2 ps, 0 over 50.0 ps, shift skew 51.9 ps
+
+The early ready registers came out 3.2 and 2.0 ps earlier than their leaves. The top was not routed.
+
 Not checked here
 ----------------
 

@@ -94,3 +94,4 @@ gated-clean-2,prf_bank,global_route (stopped),-,-,-,-,-,4019,-,"second clean mak
 gated-grx-1,prf_bank,global_route (scratch),-,-,-,267,-,-,-,"global routing alone on 92d9168's stitched bank, ten congestion iterations: over 17 min unfinished as the flow has it; 60 s and 267 overflow without the clock nets' spacing rules, 128 s and 247 with them on the free tree only, 557 s and 0 with M2 and M3 at 0.5 and 0.35; previous RTL 15 s, 0 (runs/clock_gating_1.rst)"
 gated-bank-gr-1,prf_bank,global_route,21.2,0.0,-1.9,0,-,-,-,"RTL of 92d9168 with the spacing rule off 148 nets below clock gates and M2/M3 adjusted 0.5/0.35 (6024736), 12 threads: global routing stage 178 s, no overflow; before repair -0.3 ps setup SS, -7.1 ps hold FF (runs/clock_gating_1.rst)"
 gated-bank-dr-1,prf_bank,detailed_route,16.7,0.0,0.5,0,0,4033,-,"gated-bank-gr-1 through detailed routing at 12 threads: 961 s, 0 violations, setup +16.7 ps SS, hold +0.5 ps FF before the ECO (runs/clock_gating_1.rst, doc/images/clock_gates_1_prf_bank_detailed_route.png)"
+gated-top-cts-1,prf,cts,12.3,-,11.8,-,-,-,-,"2d821c5 (AND-OR bank 101.95 x 69.39 um, block 492.53 um, rule off 136 nets below gates) at 12 threads with the bank's tree-stage views: clock guard 26.7 ps SS, 33.2 ps FF, group 4 60.0 and 51.9 ps (runs/clock_gating_1.rst)"

@@ -46,7 +46,7 @@ Layout figures are from the clean `make signoff` of commit 55702fa (runs/signoff
 | scan chains | 16, within 5%, lockup latch at each crossing | 16 chains of 1,377 or 1,378 cells (0.07%), a lockup latch at each of the 16 crossings | `flow/checks/chains.sh`; runs/signoff_clean_3.rst |
 | staggered shift simulation, 16 chains | passes on the final netlist | passes on the final netlists of both levels, with planned `scan_en` (4,142 frames, 44,210 scan_out bits, 110,230 cell checks) and with `scan_en` changing at random points of every frame (4,180 frames, 8,362 changes) | `flow/checks/scan_shift.sh`; runs/signoff_clean_3.rst |
 | BIST on all ten macros | passes on the final netlist | passes on the final netlists of both levels at once in six runs, and with a fault planted in `u_bank0.u_ckpt_ram0` and one in `u_ctx_ram1` reports exactly those two macros failed | `flow/checks/bist_netlist.sh`; runs/signoff_clean_3.rst |
-| clock gating | used throughout: every register group under an enable and every macro port on a clock gate | bank 0 of 4,520 register bits under an enable ungated (4,408 behind a gate, 112 loading every cycle), 4 of 4 macro clock pins gated; top 0 of 3,982 (3,673 behind a gate, 309 loading every cycle), 2 of 2 | `flow/checks/clock_gating.sh`; runs/clock_gating_1.rst |
+| clock gating | used throughout: every register group under an enable and every macro port on a clock gate | bank 0 of 4,520 register bits under an enable ungated (4,408 behind a gate, 112 loading every cycle), 4 of 4 macro clock pins gated; top 0 of 3,982 (3,673 behind a gate, 309 loading every cycle), 2 of 2 | `flow/checks/clock_gating.sh` at commit 6024736 (CI); runs/clock_gating_1.rst |
 | bank cells | about 24,000 planned | 22,482 at synthesis, 25,584 placed | runs/signoff_clean_3.rst |
 | top cells of its own | about 33,000 at synthesis | 33,179 at synthesis, 39,063 placed; 112,636 cells in the block with its four banks, buffers and ties aside (sign-off's count over all levels); the block's planning figure is about 140,000 placed cells (doc/specification.rst, Cell budget) | runs/top_synthesis.rst; runs/signoff_clean_3.rst |
 | bank outline | 3:2 at 54%, at most 7,360 um2 | 103.95 x 70.74 um (7,353 um2) | runs/signoff_clean_3.rst |
@@ -63,7 +63,7 @@ RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is t
 - The gated bank is harder to route: at stitching its clock nets' half-perimeter wire length was 34 to 43% above the previous RTL's and its signal nets' 13% above (scan inputs 12%), and global routing either detoured (commit 6de3f52) or was still removing overflow after 34 minutes (commit 92d9168), against under 3 minutes before. Routed alone with the clock nets' double-spacing rules removed, the same bank needed 60 s and kept 267 overflow after ten iterations; with the rules it had not finished after 17 minutes, and with more room on M2 and M3 it ended without overflow in 9 minutes. With the rules off the trees below the gates and that room, the bank's global routing stage passed in 178 s at +21.2 ps of setup and -1.9 ps of hold after repair, and detailed routing at 12 threads in 961 s with no violation, at +16.7 ps of setup and +0.5 ps of hold (runs/clock_gating_1.rst); the bank's ECO, final stages and sign-off and the whole top have not been run on this flow.
 - The gated design of this commit has not been routed or signed off; its timing, hold-buffer share, chains, shift simulation, BIST on the final netlists and the power of each workload are not measured. The power figures of runs/power_peak.rst are of the ungated design.
 - The IR figures above rest on the previous feed of 20 VDD and 30 VSS bumps. With 14 of each on the 50 um array the straps are 2.0 um wide, the deck's widest, and the drop has not been measured.
-- The registers clocked early for the ready outputs (`hold_young_reads`, `hold_young_writes`) came out only 4.3 and 5.5 ps earlier than their leaves on the gated top's tree (runs/clock_gating_1.rst); whether the ready outputs meet their budgets is not known until a routed run.
+- The registers clocked early for the ready outputs (`hold_young_reads`, `hold_young_writes`) came out only 2.0 and 3.2 ps earlier than their leaves on the gated top's tree of commit 2d821c5, whose tree stage passes its clock guard at 26.7 and 33.2 ps (runs/clock_gating_1.rst); whether the ready outputs meet their budgets is not known until a routed run.
 - Checkpoint macro writes and shadow copies are clocked on their gates; mutants 4 and 16 (either clocked on the falling edge) survive, and tb/plan.rst lists them as not observable at the pins.
 - Two clean runs of one commit have not yet been shown to give the same layout. Detailed placement now mirrors cells in name order in place of `optimize_mirroring`, whose order followed memory addresses, and each stage run twice from one input wrote the same DEF, netlist and SPEF in every stage compared so far: the bank from synthesis to detailed routing and the top from synthesis to global routing (runs/repeat_1.rst). The top's detailed routing, both levels' ECO and the last stages were not compared.
 - The flow's guard bands (setup and hold 10 ps, port register arrival 50 ps, shift group skew 85 ps; doc/guard_bands.rst) have not yet been through a whole run; the clock guard was measured on the layout of release 1.1 and at the tree stage of the gated design (runs/clock_gating_1.rst).
