@@ -124,7 +124,7 @@ The net above the leaf buffer of ``hold_young_reads`` came 54 ps before the port
     clock guard: cts ss: 1160 port registers, mean 499.6 ps, worst 40.4 ps (u_cmd_unit/bank_write_withhold[0]$_SDFF_PN0_/CLK at 540.1 ps), 0 over 50.0 ps, shift skew 65.0 ps in group 4
     clock guard: cts ff: 1160 port registers, mean 297.2 ps, worst 46.8 ps (u_cmd_unit/bank_write_withhold[0]$_SDFF_PN0_/CLK at 344.0 ps), 0 over 50.0 ps, shift skew 59.1 ps in group 4
 
-``doc/images/clock_gates_1_prf_cts.png`` shows that top after its tree stage. The top's registers now come later than in release 1.1: the free registers' mean was 478.5 ps at SS (late, on ``clk``) and the port mean 499.6 ps.
+``doc/images/clock_gates_1_prf_cts.png`` shows the later top of the section below after its tree stage. The top's registers now come later than in release 1.1: the free registers' mean was 478.5 ps at SS (late, on ``clk``) and the port mean 499.6 ps.
 
 Top at commit 2d821c5
 ---------------------
