@@ -270,7 +270,7 @@ Resets
 
 A core reset clears every select bit, all command and checkpoint state, the read and write pipelines, the response buffers and the BIST state. Requests that were accepted and not yet answered are lost. Register contents, checkpoint slots and parked contexts keep whatever they held, but after reset no slot is valid and no context is parked.
 
-``test_rst_n`` resets the shift-clock generator alone. It passes through a two-stage synchronizer on ``test_clk`` and must be held low for at least 8 cycles of ``test_clk``. The generator runs on for the first three ``test_clk`` edges after ``test_rst_n`` falls. ``test_rst_n`` has no effect on functional operation, and ``rst_n`` has none on the generator.
+``test_rst_n`` resets the shift-clock generator alone. It passes through a two-stage synchronizer on ``test_clk`` and must be held low for at least 8 cycles of ``test_clk``. After ``test_rst_n`` falls, ``scan_frame`` keeps its timing for two more ``test_clk`` edges and the shift clocks pulse for three. ``test_rst_n`` has no effect on functional operation, and ``rst_n`` has none on the generator.
 
 Scan
 ----
