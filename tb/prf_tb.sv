@@ -2027,8 +2027,16 @@ module prf_tb;
     command_source = COMMANDS_NONE;
     wait_commands();
     run_command(command_for(OP_CHECKPOINT, 0, 0, 0), response);
+
+    // thread 0 reads its shadows over newer active values
+    // The last thread 0 write is kept more than 32 cycles ahead of the reset,
+    // so the model still knows every active value that the reset uncovers.
+    stop_traffic("traffic before the thread 0 writes");
+    write_all(0);
     run_command(command_for(OP_ABORT, 0, 0, 0), response);
+    random_traffic(0);
     traffic_thread = 1;
+    ticks(40);
     command_queue.push_back(command_for(OP_RESTORE, 1, model.newest[1], 0));
     ticks(3);
     reset_core();
