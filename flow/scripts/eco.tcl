@@ -437,58 +437,6 @@ while 1 {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   }
-
-  # Registers that capture an input too late in the cycle. The port budgets
-  # stand against the mean arrival of all registers, which the gated ones
-  # set tens of ps after the free tree, and repair left a compare from
-  # wr0_addr[2] into g_port[0].waiting, on the free tree, at -16.2 ps at SS
-  # in the top's second round (runs/signoff_clean_4.rst). Such a register
-  # gets delay buffers at its clock pin, as far as the paths that it
-  # launches have room. Hold repair follows.
-  if {$setup_misses} {
-    set capture_cell BUFx4_ASAP7_75t_L
-    set capture_step 25.0
-    set delayed [dict create]
-    foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
-        -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      set start [get_full_name [get_property $path startpoint]]
-      set cell [get_cells -of_objects [get_property $path endpoint]]
-      if {[string first / $start] >= 0 || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-        continue
-      }
-      set inst_name [get_full_name $cell]
-      if {[dict exists $delayed $inst_name]} {
-        continue
-      }
-      set slack [get_property $path slack]
-      set room 1e30
-      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-        set room [expr {min($room, [get_property $pin slack_max])}]
-      }
-      set needed [expr {int(ceil(($eco_setup_margin - $slack) / $capture_step))}]
-      set allowed [expr {int(floor(($room - $eco_setup_margin) / $capture_step))}]
-      set count [expr {min($needed, $allowed)}]
-      dict set delayed $inst_name $count
-      if {$count < 1} {
-        puts [format "eco: %s captures %s at %.1f ps and launches at %.1f ps, no room for clock delay" \
-          $inst_name $start $slack $room]
-        continue
-      }
-      set clock_pin [database_iterm $inst_name/CLK 1]
-      lassign [[$clock_pin getInst] getLocation] x y
-      for {set k 0} {$k < $count} {incr k} {
-        set net [$clock_pin getNet]
-        insert_buffer -buffer_cell $capture_cell -net [$net getName] -load_pins [pin_names [list $clock_pin]] \
-          -location [list [microns $x] [microns $y]] -buffer_name capture_delay -net_name capture_delay_net
-        set delay_net [$clock_pin getNet]
-        $delay_net setSigType CLOCK
-        dict set clock_nets [$net getName] $net
-        dict set clock_nets [$delay_net getName] $delay_net
-      }
-      puts [format "eco: %s captures %s at %.1f ps and launches at %.1f ps, %d clock delay buffers" \
-        $inst_name $start $slack $room $count]
-    }
-  }
   if {$setup_misses || $hold_misses} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
