@@ -95,3 +95,5 @@ gated-grx-1,prf_bank,global_route (scratch),-,-,-,267,-,-,-,"global routing alon
 gated-bank-gr-1,prf_bank,global_route,21.2,0.0,-1.9,0,-,-,-,"RTL of 92d9168 with the spacing rule off 148 nets below clock gates and M2/M3 adjusted 0.5/0.35 (6024736), 12 threads: global routing stage 178 s, no overflow; before repair -0.3 ps setup SS, -7.1 ps hold FF (runs/clock_gating_1.rst)"
 gated-bank-dr-1,prf_bank,detailed_route,16.7,0.0,0.5,0,0,4033,-,"gated-bank-gr-1 through detailed routing at 12 threads: 961 s, 0 violations, setup +16.7 ps SS, hold +0.5 ps FF before the ECO (runs/clock_gating_1.rst, doc/images/clock_gates_1_prf_bank_detailed_route.png)"
 gated-top-cts-1,prf,cts,12.3,-,11.8,-,-,-,-,"2d821c5 (AND-OR bank 101.95 x 69.39 um, block 492.53 um, rule off 136 nets below gates) at 12 threads with the bank's tree-stage views: clock guard 26.7 ps SS, 33.2 ps FF, group 4 60.0 and 51.9 ps (runs/clock_gating_1.rst)"
+signoff-clean-4-bank,prf_bank,signoff,16.5,0.0,10.8,0,0,3608,25962,"clean make signoff of de93bbf at 8 threads (4 beside): bank layout 2,700 s, ECO in two rounds to +15.9/+10.8 ps, SIGNOFF PASS (27 passed), power 5.21 mW in the checkpoint window against 13.58 before gating, IR 0.396% VDD (runs/signoff_clean_4.rst)"
+signoff-clean-4-top,prf,eco,-16.2,-,10.5,0,0,-,-,"same run: top detailed routing 0 violations at -1.9 ps setup SS / -62.8 ps hold FF; ECO round 2 left wr0_addr[2] into g_port[0].waiting at -16.2 ps against a gated reference register 80 ps after it, round 3 changed 5 cells; stopped, not signed off (runs/signoff_clean_4.rst)"

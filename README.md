@@ -6,7 +6,7 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 The picture shows the top level routed to GDS by the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank of that run is in doc/images/signoff_clean_2_prf_bank_final.png (the same picture as in the second clean run).
 
-**Status: the design at this commit has not been laid out to the end.** Since release 1.1 the RTL gates the clock of every register group that loads under an enable and of every macro port (runs/clock_gating_1.rst), the shift-clock generator keeps the first capture pulse after test mode is entered from frame state 4, and the top's M8 and M9 straps and both IR analyses take a 50 um bump array that alternates VDD and VSS (14 bumps of each net, doc/integration.rst). Synthesis, placement and the clock tree of both levels have run on it (runs/clock_gating_1.rst). A first clean `make signoff` of commit 6de3f52 stopped at the bank's detailed routing, whose global routes had detoured around a read multiplexer that the gates had made 2,800 cells larger; the read is an AND-OR multiplexer since commit 92d9168. Routing, sign-off and the project's checks have not yet run to the end on the gated design. Release 1.1 stays the last signed-off design, from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst), which gave SIGNOFF PASS at `prf_bank` (setup +77.0 ps at SS, hold +8.0 ps at FF) and `prf` (setup +12.3 ps, hold +8.2 ps), on the previous RTL and the previous, denser bump feed. A clean rebuild of its commit 2d52207 failed at the top (runs/rebuild_release_1_1.rst). Release 1.2 is to come from two clean runs of one commit that give the same layout and pass inside the flow's guard bands. Both sign-offs of release 1.1 are recorded in runs/signoff.csv (commit c338080). `signoff/pending` is empty.
+**Status: the top of the design at this commit is not signed off.** Since release 1.1 the RTL gates the clock of every register group that loads under an enable and of every macro port (runs/clock_gating_1.rst), the shift-clock generator keeps the first capture pulse after test mode is entered from frame state 4, and the top's M8 and M9 straps and both IR analyses take a 50 um bump array that alternates VDD and VSS (14 bumps of each net, doc/integration.rst). The clean `make signoff` of commit de93bbf (runs/signoff_clean_4.rst) took the bank of this design to GDS and SIGNOFF PASS (setup +16.5 ps at SS, hold +10.8 ps at FF, 5.21 mW in the checkpoint window against 13.58 mW before gating, IR drop 0.396%; doc/images/signoff_clean_4_prf_bank_final.png). The top routed without a violation (doc/images/signoff_clean_4_prf_detailed_route.png) but its ECO could not bring setup inside its guard band: paths from the write ports' addresses into `g_port[N].waiting` ended at -16.2 ps at SS, because the register that the port budgets are measured against is a gated one, 80 ps later than the free-tree register that takes the port. The top's sign-off, its power and IR drop on the bump array, and the project's checks on the final netlists have not run on the gated design. Release 1.1 stays the last signed-off design, from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst), which gave SIGNOFF PASS at `prf_bank` (setup +77.0 ps at SS, hold +8.0 ps at FF) and `prf` (setup +12.3 ps, hold +8.2 ps), on the previous RTL and the previous, denser bump feed. A clean rebuild of its commit 2d52207 failed at the top (runs/rebuild_release_1_1.rst). Both sign-offs of release 1.1 are recorded in runs/signoff.csv (commit c338080); the bank's record of commit de93bbf is not committed there. `signoff/pending` is empty.
 
 ## Release 1.1
 
@@ -26,7 +26,7 @@ Release 1.0, replaced by release 1.1, is the design of the clean `make signoff` 
 
 ## Targets and measured results
 
-Layout figures are from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst, row signoff-clean-3 in runs/runs.csv), release 1.1, on the RTL before clock gating and on the denser bump feed: sign-off of each level with `--record`, and the project's checks on the final files of both levels in the same run. They are not yet figures of this commit's design. Bench figures are from the bench of commit 4b227b7, which that commit holds; the bench of this commit passes every run (runs/clock_gating_1.rst). The clock gating row is of this commit.
+Layout figures are from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst, row signoff-clean-3 in runs/runs.csv), release 1.1, on the RTL before clock gating and on the denser bump feed: sign-off of each level with `--record`, and the project's checks on the final files of both levels in the same run. They are not yet figures of this commit's design; the gated bank's layout and sign-off figures are in runs/signoff_clean_4.rst, and its top has not been signed off. Bench figures are from the bench of commit 4b227b7, which that commit holds; the bench of this commit passes every run (runs/clock_gating_1.rst). The clock gating row is of this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,20 +60,21 @@ RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is t
 
 ## Open items
 
-- The gated bank is harder to route: at stitching its clock nets' half-perimeter wire length was 34 to 43% above the previous RTL's and its signal nets' 13% above (scan inputs 12%), and global routing either detoured (commit 6de3f52) or was still removing overflow after 34 minutes (commit 92d9168), against under 3 minutes before. Routed alone with the clock nets' double-spacing rules removed, the same bank needed 60 s and kept 267 overflow after ten iterations; with the rules it had not finished after 17 minutes, and with more room on M2 and M3 it ended without overflow in 9 minutes. With the rules off the trees below the gates and that room, the bank's global routing stage passed in 178 s at +21.2 ps of setup and -1.9 ps of hold after repair, and detailed routing at 12 threads in 961 s with no violation, at +16.7 ps of setup and +0.5 ps of hold (runs/clock_gating_1.rst); the bank's ECO, final stages and sign-off and the whole top have not been run on this flow.
-- The gated design of this commit has not been routed or signed off; its timing, hold-buffer share, chains, shift simulation, BIST on the final netlists and the power of each workload are not measured. The power figures of runs/power_peak.rst are of the ungated design.
-- The IR figures above rest on the previous feed of 20 VDD and 30 VSS bumps. With 14 of each on the 50 um array the straps are 2.0 um wide, the deck's widest, and the drop has not been measured.
+- The gated bank needs about 20% more routing than the previous one, and its global routing passes only with the double-spacing rule taken off the clock nets below the gates and more room on M2 and M3 (runs/clock_gating_1.rst). With both, the bank of commit de93bbf routed in 1,261 s and its whole layout took 2,700 s at 8 threads (runs/signoff_clean_4.rst). The cause of its 13% longer signal wiring at stitching was not found.
+- The top of the gated design is not signed off. In the clean run of commit de93bbf its ECO left the compare from `wr0_addr[2]` into `g_port[0].waiting` at -16.2 ps of setup at SS after two rounds, and found 5 cells to change in a third (runs/signoff_clean_4.rst). The port budgets are measured against the register nearest the mean arrival of all the top's registers, which is now a gated one at 588.5 ps, while the free-tree registers that take the write addresses sit at 508.0 ps; the clock guard, which judges the port registers (mean 546.4 ps, worst 46.1 ps off), passed. Hold repair also put a buffer on the port's own net ahead of every branch. A clock delay step in the ECO was tried and taken out again (commit a52fb7f). The top's power, its IR drop on the 50 um array, the ready outputs' budgets, flat timing, the chains, both shift simulations, BIST on the final netlists, shift skew and shift IR have not run on the gated design.
+- The top's IR figures above rest on the previous feed of 20 VDD and 30 VSS bumps. With 14 of each on the 50 um array the straps are 2.0 um wide, the deck's widest, and the top's drop has not been measured. The gated bank drops 0.427% at most (background window) although its power fell from 13.12 to 3.75 mW in that window; its worst node moved to a clock buffer of a gated tree at its north edge, and the cause was not looked into (runs/signoff_clean_4.rst).
 - The registers clocked early for the ready outputs (`hold_young_reads`, `hold_young_writes`) came out only 2.0 and 3.2 ps earlier than their leaves on the gated top's tree of commit 2d821c5, whose tree stage passes its clock guard at 26.7 and 33.2 ps (runs/clock_gating_1.rst); whether the ready outputs meet their budgets is not known until a routed run.
-- Checkpoint macro writes and shadow copies are clocked on their gates; mutants 4 and 16 (either clocked on the falling edge) survive, and tb/plan.rst lists them as not observable at the pins.
+- Checkpoint macro writes and shadow copies are clocked on their gates; mutants 4 and 16 of the top's draw (either clocked on the falling edge) and 7 and 91 of the bank's draw (a checkpoint macro's read gate always open, the maintenance read index reset to 1) survive, and tb/plan.rst lists them as not observable at the pins.
+- An idle `fakeregfile_64x64` takes 0.24 mW in the power analysis (0.13 mW of it Liberty's leakage), against 0.1 mW in the specification's IR rule; the analysis counts Liberty's figure, which is higher (runs/signoff_clean_4.rst).
 - Two clean runs of one commit have not yet been shown to give the same layout. Detailed placement now mirrors cells in name order in place of `optimize_mirroring`, whose order followed memory addresses, and each stage run twice from one input wrote the same DEF, netlist and SPEF in every stage compared so far: the bank from synthesis to detailed routing and the top from synthesis to global routing (runs/repeat_1.rst). The top's detailed routing, both levels' ECO and the last stages were not compared.
-- The flow's guard bands (setup and hold 10 ps, port register arrival 50 ps, shift group skew 85 ps; doc/guard_bands.rst) have not yet been through a whole run; the clock guard was measured on the layout of release 1.1 and at the tree stage of the gated design (runs/clock_gating_1.rst).
+- The flow's guard bands (setup and hold 10 ps, port register arrival 50 ps, shift group skew 85 ps; doc/guard_bands.rst) held through the bank of commit de93bbf (+15.9 ps setup, +10.8 ps hold, 22.0 ps port register arrival after its ECO); the top's ECO did not reach its setup band (above).
 - Hold at FF keeps +8.0 ps in the bank and +8.2 ps at the top in sign-off, and +7.3 ps in flat timing (runs/signoff_clean_3.rst).
 - Flat setup at SS reads 2.0 ps below sign-off's at the top (+10.3 against +12.3 ps); the difference was not looked into.
 - At FF the corrected flat check picks a reference register next to sign-off's (`g_port[0].data[52]` against `g_port[0].data[31]` in the first clean run), not the same one.
 - The ECO's router now routes again the old nets that end on a gcell line inside one of their own pins, the cause of the DRT-1231 stops (runs/eco_route_1.rst); the retry in a new process stays. Its limit of four attempts of a round has not been reached in any run.
 - While the ECO routes, the clock nets that keep their wires lose their double-spacing rule, since the router reads their pin stubs back without the taper it gave them and held 301 of the bank's 335 markers on them in its incremental passes; the rules are put back before the database is saved. New ECO wires may therefore pass an old clock wire at the layer's own spacing. On a copy of release 1.1's bank the ECO's router took 10 min in place of 1 h 24 min at 4 threads (runs/eco_route_1.rst). On a copy of the top the stage ran at 4 threads in two rounds (4,957 s) without DRT-1231, before the guard bands; there the first two router passes of a round take about 14 minutes each whatever their markers, and what the change saves on the top was not measured. With every change of this release in place the bank's ECO ran at 8 threads in two rounds (23 min) to +14.0 ps of hold (doc/images/eco_guard_1_prf_bank_eco.png, runs/eco_route_1.rst).
 - Closing hold to the 10 ps band costs hold buffers: 6.13% of the bank's cell area on one ECO at 8 threads against 4.43% in release 1.1, under the 8% limit (runs/eco_route_1.rst); the top's share with the band has not been measured.
-- `make signoff` took 4 h 36 min for release 1.1 and 5 h 44 min in its rebuild at 8 threads; it must end within 4 h 30 min.
+- `make signoff` took 4 h 36 min for release 1.1 and 5 h 44 min in its rebuild at 8 threads; it must end within 4 h 30 min. For the gated design the bank's layout took 2,700 s and the top up to detailed routing 3,670 s at 8 threads (runs/signoff_clean_4.rst); its top ECO rounds took 15 to 28 minutes each.
 - The top's clock tree leaves some registers of wide fanout far from their leaf buffer (five `return_bank` registers 16 to 26 um out on the layout of release 1.1, where another leaf buffer stood 3 to 7 um away). Moving each register over 15 um from its leaf to the nearest leaf less than half as far brought those beyond 15 um from 9 to 2 on that tree alone; it was not tried through balancing and routing and is not in the flow.
 - `flow/scripts/bank_clocks.tcl` scales the bank's SS latency by 1.05 for the late derate, though the view's latency file gives derated arrivals, so the balance counts the derate twice (about 10.5 ps at SS). It is left as it is, since the balance it gives passed sign-off in every clean run.
 
