@@ -69,6 +69,8 @@ The ECO's first round mended hold but left setup worse than it found it, and the
     eco_round2 ff: setup 219.5 ps, hold 10.5 ps
     eco: round 3, setup misses 1, hold misses 0, 0 slew and 0 capacitance misses at the limits, 0 inputs under the port hold margin
     eco: round 3, 5 cells added or resized, 1023 nets routed again
+    eco_round3 ss: setup -21.2 ps, hold 22.4 ps
+    eco_round3 ff: setup 213.6 ps, hold 14.0 ps
 
 The failing paths run from a write port's address into the compare that sets ``g_port[N].waiting`` in ``u_write_path``, on the free clock tree. In round 2 (``build/prf/reports/eco_round2.max.rpt``)::
 
@@ -82,20 +84,32 @@ The failing paths run from a write port's address into the compare that sets ``g
 
 Three things meet on this path:
 
-- The port budgets stand against the register nearest the mean clock arrival of all the top's registers (``at_mean_arrival``). Most of the top's 3,982 register bits are now behind gates, so the reference is a gated register, here 588.5 ps after the edge at SS, while ``waiting`` sits on the free tree at 508.0 ps. The port registers' mean was 546.4 ps, so the clock guard, which judges port registers only, passed. At the tree stage the gates had been balanced against the free registers at 525.6 ps, with the worst gate 33.2 ps off; the rounds that balance the banks then moved the top's registers to 561.8 ps, and routing left the gated registers later still.
-- Hold repair in round 2 put a hold buffer (``hold17223``, 39.7 ps) on the port's own net, ahead of every branch, where the port hold step of the ECO would have delayed only the branch that needs it.
+- The port budgets stand against the register nearest the mean clock arrival of all the top's registers (``at_mean_arrival``), about 550 ps at SS on the routed top, midway between early and late. The input delay starts from that register's late arrival, 588.5 ps, and ``waiting`` captures at its early arrival, 508.0 ps. Both clock paths run through the top's multiplexer and its first buffers, but the report gives no common-path credit between a reference pin and a capturing clock (clock reconvergence pessimism 0.0), so the 5% derates on the whole insertion delay come off the input's budget. The insertion delay has grown with the gates: the mean was 444.0 ps at SS on the top of release 1.1 (runs/signoff_clean_3.rst) and is about 550 ps here.
+- Hold repair in round 2 put a hold buffer (``hold17223``, 39.7 ps) on the port's own net, ahead of every branch, where the port hold step of the ECO would have delayed only the branch that needs it. The same derates, early at the reference and late at the capture, set the inputs' hold needs.
 - The test-mode gate ``_410_`` drives five loads over a long wire.
 
-Round 3's setup repair found 5 cells to change and round 4 repairs slew and capacitance only, so the stage could not end inside its guard band, and the run was stopped during round 3.
+The free and gated registers of the top came out level. Their mean late arrivals on ``clk`` at SS, with ``test_mode`` at 0, read in a session of their own on each stage's database of the run (``arrival_max_rise`` at every register clock pin outside the shift-clock generator):
 
-A step that gives such a register a later clock (a delay buffer at its clock pin, as far as the paths it launches have room) was tried on a copy of the routed top. Placed after setup repair and before hold repair it found no path under its threshold, since the hold buffers came after it. Placed after hold repair it found one register in round 1 (``g_port[0].waiting`` at +18.4 ps before routing, 63.6 ps of room for one buffer) and the session then stopped: the loop read a path of ``find_timing_paths`` after the buffer's timing update had freed it (SIGABRT in ``sta::Properties::getProperty``). Neither version is in the flow. With one buffer of room, the step alone would not have closed the path of round 1 (-18.9 ps), so the fix belongs at the tree: the gated and free registers of the top must come out level after routing, or the port budgets must be measured against the registers that take the ports.
+================  ========================  ==========================  ========================
+stage             free tree (304 regs)      gated (3,662 regs)          ``mean_clock_arrival``
+================  ========================  ==========================  ========================
+tree stage        561.7 ps (533.6 to 596.0) 563.9 ps (545.0 to 596.0)   522.3 ps
+global routing    553.5 ps (525.3 to 587.9) 555.7 ps (536.8 to 587.9)   518.3 ps
+detailed routing  586.3 ps (560.0 to 630.0) 589.9 ps (564.5 to 640.5)   550.4 ps
+================  ========================  ==========================  ========================
+
+``g_port[0].waiting`` of the write path arrives at 592.5 ps late on the routed top, close to the mean.
+
+Round 3's setup repair found 5 cells to change and ended at -21.2 ps, and round 4 repairs slew and capacitance only, so the stage could not end inside its guard band. The first attempt was stopped during round 3. The ECO stage then ran again in the same build with a clock delay step (below), which did not act: its first two rounds gave the same cells and figures as the first attempt's, and its third round the -21.2 ps above, after which it was stopped.
+
+A step that gives such a register a later clock (a delay buffer at its clock pin, as far as the paths it launches have room) was tried twice. In the rerun of the ECO stage above (the step of commit b2a063a) it ran after setup repair and before hold repair, and found no input path under its threshold in any round, since the hold buffers came after it. On a copy of the routed top it ran after hold repair and the port hold step, and found one register in round 1 (``g_port[0].waiting`` at +18.4 ps before routing, with 63.6 ps of room at its outputs, enough for one buffer); that session then stopped, because the loop read a path of ``find_timing_paths`` after the buffer's timing update had freed it (SIGABRT in ``sta::Properties::getProperty``). Neither version is in the flow. With room for one buffer at the one register that it found, the step alone would not have closed round 1's -18.9 ps, and a later clock costs the register's own launch paths as much as it gives. The shortfall comes from the derates on the top's insertion delay and from the hold buffers at the ports, so the fix belongs at the tree (a shorter insertion delay) and in the hold repair of the inputs.
 
 Power of each workload
 ----------------------
 
-Only the bank's power could be measured, since the top has no final database. The bank's three windows ran as in runs/power_peak.rst, on the run's final bank files::
+Only the bank's power could be measured, since the top has no final database. The bank's three windows ran as in runs/power_peak.rst, on the run's final bank files, each with its own output folder outside the build::
 
-    signoff run signoff/prf_bank.toml --only power,ir -j 1 -D peak=WINDOW --out build/power15/bank_pw_WINDOW
+    signoff run signoff/prf_bank.toml --only power,ir -j 1 -D peak=WINDOW --out POWER/bank_pw_WINDOW
 
 Power at TT and static IR drop at 1.0 times the power. "Before" is runs/power_peak.rst, on the ungated design.
 
@@ -112,12 +126,13 @@ bank IR drop, VSS                    0.221%        0.406%        0.223%        0
 
 Where two figures are given they are ``u_ckpt_ram0`` and ``u_ckpt_ram1``. In the background window the macros are idle and each takes 0.24 mW, 0.13 mW of it Liberty's leakage, against 0.1 mW for an idle macro in the specification; the power analysis counts Liberty's figure as it is. The full-shift workload's power was not measured, since ``flow/checks/shift_ir.sh`` needs the final netlists of both levels; no earlier record gives it either.
 
-The bank's IR drop rose while its power fell to less than a third. The worst node is now a clock buffer of a gated tree at the bank's north edge (``clkbuf_2_0_0__08001_`` at 27.4, 66.2 um), where the release 1.1 bank's was a macro clock buffer beside ``u_ckpt_ram0`` (14.9, 34.3 um). The cause was not looked into. The drop stays within the bank's 0.6% at 1.0 times the power and its 0.75% share at 1.25 times.
+The bank's IR drop rose while its power fell to less than a third. The worst node is now a clock buffer of a gated tree at the bank's north edge (``clkbuf_2_0_0__08001_`` at 27.4, 66.2 um), where the worst node of the ungated bank in runs/power_peak.rst was a macro clock buffer beside ``u_ckpt_ram0`` (14.9, 34.3 um). The bank's LEF gives each net 12 M6 straps, on the 5.4 um pitch of ``flow/scripts/pdn_bank.tcl``, against 13 for the taller bank of release 1.1 (runs/signoff_clean_3.rst); the highest VDD strap now ends at y = 62.6 um in a die 69.39 um tall, so the rows along the north edge hang on M1 to M5 for up to 5 um, and the gated trees' clock buffers stand there. This was read from the LEF and the script, and no run has tried another strap offset. The drop stays within the bank's 0.6% at 1.0 times the power and its 0.75% share at 1.25 times.
+
+The bank's ECO stage ran a second time in the same build from the same detailed routing at 8 threads, since the ECO script is an input of both levels' ECO stages (the new step does not act where setup has no miss). It wrote the same database byte for byte: the fill stage, whose stamp covers the content of ``eco.odb``, and every later bank stage kept their stamps.
 
 Not run
 -------
 
 - The top's ECO, final stages and sign-off, and so the top's power and IR drop on the 50 um array, the ready outputs' budgets and the flat timing across the hierarchy.
-- The project's checks on the final netlists: the chains, both shift simulations, BIST, the reset simulation, hold-buffer share, SLVT share, shift skew and shift IR.
+- The project's checks on the final files of both levels: the chains, both shift simulations, BIST on the netlists, hold-buffer share, SLVT share, flat timing, shift skew and shift IR. The four-state reset simulation and the clock gating count run in CI and passed there.
 - The hand-off views and ``signoff run --release``.
-- The bank's ECO ran a second time in the same build from the same detailed routing, since the ECO script is an input of both levels' ECO stages; its final files and views came out byte for byte the same, so every later bank stage kept its stamp.
