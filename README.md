@@ -6,7 +6,7 @@ SanJoaquin-PRF is the checkpointed integer register file of a two-thread server 
 
 The picture shows the top level routed to GDS by the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst): the four banks (blue) along the south edge, the two context macros (red) at the east end, and the top's own cells in the band above, flops in green. The routed bank of that run is in doc/images/signoff_clean_2_prf_bank_final.png (the same picture as in the second clean run).
 
-**Status: the top of the design at this commit is not signed off.** Since release 1.1 the RTL gates the clock of every register group that loads under an enable and of every macro port (runs/clock_gating_1.rst), the shift-clock generator keeps the first capture pulse after test mode is entered from frame state 4, and the top's M8 and M9 straps and both IR analyses take a 50 um bump array that alternates VDD and VSS (14 bumps of each net, doc/integration.rst). The clean `make signoff` of commit de93bbf (runs/signoff_clean_4.rst) took the bank of this design to GDS and SIGNOFF PASS (setup +16.5 ps at SS, hold +10.8 ps at FF, 5.21 mW in the checkpoint window against 13.58 mW before gating, IR drop 0.396%; doc/images/signoff_clean_4_prf_bank_final.png). The top routed without a violation (doc/images/signoff_clean_4_prf_detailed_route.png) but its ECO could not bring setup inside its guard band: paths from the write ports' addresses into `g_port[N].waiting` ended at -16.2 ps at SS, because the input delay starts from the late arrival of the register nearest the mean clock arrival (588.5 ps at SS) and the register that takes the port captures at its early arrival (508.0 ps), with no common-path credit; the top's mean insertion delay grew from 444.0 ps in release 1.1 to about 550 ps with the gates. The top's sign-off, its power and IR drop on the bump array, and the project's checks on the final netlists have not run on the gated design. Release 1.1 stays the last signed-off design, from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst), which gave SIGNOFF PASS at `prf_bank` (setup +77.0 ps at SS, hold +8.0 ps at FF) and `prf` (setup +12.3 ps, hold +8.2 ps), on the previous RTL and the previous, denser bump feed. A clean rebuild of its commit 2d52207 failed at the top (runs/rebuild_release_1_1.rst). Both sign-offs of release 1.1 are recorded in runs/signoff.csv (commit c338080); the bank's record of commit de93bbf is not committed there. `signoff/pending` is empty.
+**Status: the top of the design at this commit is not signed off.** Since release 1.1 the RTL gates the clock of every register group that loads under an enable and of every macro port (runs/clock_gating_1.rst), the shift-clock generator keeps the first capture pulse after test mode is entered from frame state 4, and the top's M8 and M9 straps and both IR analyses take a 50 um bump array that alternates VDD and VSS (14 bumps of each net, doc/integration.rst). The clean `make signoff` of commit de93bbf (runs/signoff_clean_4.rst) took the bank of this design to GDS and SIGNOFF PASS (setup +16.5 ps at SS, hold +10.8 ps at FF, 5.21 mW in the checkpoint window against 13.58 mW before gating, IR drop 0.396%; doc/images/signoff_clean_4_prf_bank_final.png). The top routed without a violation (doc/images/signoff_clean_4_prf_detailed_route.png) but its ECO could not bring setup inside its guard band: paths from the write ports' addresses into `g_port[N].waiting` ended at -16.2 ps at SS, because the input delay starts from the late arrival of the register nearest the mean clock arrival (588.5 ps at SS) and the register that takes the port captures at its early arrival (508.0 ps), with no common-path credit; the top's mean insertion delay grew from 444.0 ps in release 1.1 (runs/signoff_clean_3.rst) to about 550 ps with the gates. The top's sign-off, its power and IR drop on the bump array, and the project's checks on the final netlists have not run on the gated design. Release 1.1 stays the last signed-off design, from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst), which gave SIGNOFF PASS at `prf_bank` (setup +77.0 ps at SS, hold +8.0 ps at FF) and `prf` (setup +12.3 ps, hold +8.2 ps), on the previous RTL and the previous, denser bump feed. A clean rebuild of its commit 2d52207 failed at the top (runs/rebuild_release_1_1.rst). Both sign-offs of release 1.1 are recorded in runs/signoff.csv (commit c338080); the bank's record of commit de93bbf is not committed there. `signoff/pending` lists the top's setup miss.
 
 ## Release 1.1
 
@@ -26,7 +26,7 @@ Release 1.0, replaced by release 1.1, is the design of the clean `make signoff` 
 
 ## Targets and measured results
 
-Layout figures are from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst, row signoff-clean-3 in runs/runs.csv), release 1.1, on the RTL before clock gating and on the denser bump feed: sign-off of each level with `--record`, and the project's checks on the final files of both levels in the same run. They are not yet figures of this commit's design; the gated bank's layout and sign-off figures are in runs/signoff_clean_4.rst, and its top has not been signed off. Bench figures are from the bench of commit 4b227b7, which that commit holds; the bench of this commit passes every run (runs/clock_gating_1.rst). The clock gating row is of this commit.
+Layout figures are from the clean `make signoff` of commit 55702fa (runs/signoff_clean_3.rst, row signoff-clean-3 in runs/runs.csv), release 1.1, on the RTL before clock gating and on the denser bump feed: sign-off of each level with `--record`, and the project's checks on the final files of both levels in the same run. They are not yet figures of this commit's design; the gated bank's layout and sign-off figures are in runs/signoff_clean_4.rst, and its top has not been signed off. Bench figures are from the bench of commit 4b227b7, which that commit holds; the bench of this commit (commit 406bf41) passes every run at both levels, with the function checks of runs/signoff_clean_4.rst. The clock gating row is of this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -64,7 +64,7 @@ RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is t
 - The top of the gated design is not signed off. In the clean run of commit de93bbf its ECO left the compare from `wr0_addr[2]` into `g_port[0].waiting` at -16.2 ps of setup at SS after two rounds, and found 5 cells to change in a third (runs/signoff_clean_4.rst). The input delay starts from the late arrival of the register nearest the mean arrival of all the top's registers (about 550 ps at SS, midway between early and late), 588.5 ps, and `waiting` captures at its early arrival, 508.0 ps, with no common-path credit between the two, so the derates on the whole insertion delay come off the budget; the free and gated registers themselves came out level (586.3 and 589.9 ps mean late arrival). The clock guard, which judges the port registers (mean 546.4 ps, worst 46.1 ps off), passed. Hold repair also put a buffer on the port's own net ahead of every branch. A clock delay step in the ECO was tried and taken out again (commits b2a063a and b0c7f93). The top's power, its IR drop on the 50 um array, the ready outputs' budgets, flat timing, the chains, both shift simulations, BIST on the final netlists, shift skew and shift IR have not run on the gated design.
 - The top's IR figures above rest on the previous feed of 20 VDD and 30 VSS bumps. With 14 of each on the 50 um array the straps are 2.0 um wide, the deck's widest, and the top's drop has not been measured. The gated bank drops 0.427% at most (background window) although its power fell from 13.12 to 3.75 mW in that window; its worst node moved to a clock buffer of a gated tree at its north edge, where the smaller bank has lost its thirteenth M6 strap of each net, so the highest VDD strap ends 6.8 um below the edge (runs/signoff_clean_4.rst).
 - The registers clocked early for the ready outputs (`hold_young_reads`, `hold_young_writes`) came out only 2.0 and 3.2 ps earlier than their leaves on the gated top's tree of commit 2d821c5, whose tree stage passes its clock guard at 26.7 and 33.2 ps (runs/clock_gating_1.rst); whether the ready outputs meet their budgets is not known until a routed run.
-- Checkpoint macro writes and shadow copies are clocked on their gates; mutants 4 and 16 of the top's draw (either clocked on the falling edge) and 7 and 91 of the bank's draw (a checkpoint macro's read gate always open, the maintenance read index reset to 1) survive, and tb/plan.rst lists them as not observable at the pins.
+- Checkpoint macro writes and shadow copies are clocked on their gates; mutants 4 and 16 of the top's draw (either clocked on the falling edge) and 7 and 91 of the bank's draw (a checkpoint macro's read gate always open, the maintenance read index reset to 1) survive, and tb/plan.rst lists them as not observable at the pins (the bank's draw in runs/signoff_clean_4.rst).
 - An idle `fakeregfile_64x64` takes 0.24 mW in the power analysis (0.13 mW of it Liberty's leakage), against 0.1 mW in the specification's IR rule; the analysis counts Liberty's figure, which is higher (runs/signoff_clean_4.rst).
 - Two clean runs of one commit have not yet been shown to give the same layout. Detailed placement now mirrors cells in name order in place of `optimize_mirroring`, whose order followed memory addresses, and each stage run twice from one input wrote the same DEF, netlist and SPEF in every stage compared so far: the bank from synthesis to detailed routing and the top from synthesis to global routing (runs/repeat_1.rst). The top's detailed routing, both levels' ECO and the last stages were not compared between two checkouts; the bank's ECO stage, run twice in one build from the same detailed routing at 8 threads, wrote the same database (runs/signoff_clean_4.rst).
 - The flow's guard bands (setup and hold 10 ps, port register arrival 50 ps, shift group skew 85 ps; doc/guard_bands.rst) held through the bank of commit de93bbf (+15.9 ps setup, +10.8 ps hold, 22.0 ps port register arrival after its ECO); the top's ECO did not reach its setup band (above).
