@@ -437,9 +437,6 @@ while 1 {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   }
-  if {$setup_misses || $hold_misses} {
-    repair_timing -hold -hold_margin $eco_hold_margin
-  }
   # Inputs under the level's port hold margin get delay on the branch that
   # needs it: at the input pin nearest the register along the short path
   # whose own setup slack has room. A buffer at the port delays every
@@ -506,6 +503,21 @@ while 1 {
       }
     }
     puts "eco: [dict size $short_ends] register inputs under the port hold margin, $buffers delay buffers at [dict size $chains] pins"
+  }
+  # Hold repair comes after the port hold step, so that an input's short
+  # branches already have their delay and repair_timing puts none on a net
+  # that the input's other branches share (runs/signoff_clean_4.rst). At
+  # the top it keeps setup at the stage's margin, since it judges setup on
+  # nets that have lost their extraction and on unrouted new buffers. The
+  # bank keeps the tool's default of 0, with which its ECO closed in that
+  # run; a change there would change the bank views that the top is laid
+  # out on.
+  set hold_args [list -hold_margin $eco_hold_margin]
+  if {$level eq "prf"} {
+    lappend hold_args -setup_margin $eco_setup_margin
+  }
+  if {$setup_misses || $hold_misses} {
+    repair_timing -hold {*}$hold_args
   }
   set_dont_use_cells
 
