@@ -506,7 +506,7 @@ window          commands                                            reads a cycl
 
 Both levels are signed off on the window with the highest power of the block, which is ``checkpoint``. The two windows with restores are analysed as well, at both levels, and recorded with it in ``runs/power_peak.rst``.
 
-Each ``fakeregfile_64x64`` draws 4.4 mW in the analysis, the energy that its Liberty view gives its two clock pins in every cycle, whether or not it is accessed. The Liberty view of ``fakeram7_64x256`` gives 2.28 mW, from its clock pin and leakage alone, so ``signoff/prf.toml`` adds 1.22 mW to each context macro and counts it at 3.5 mW, as if it were accessed in every cycle, although the peak parks no context. At the top each bank counts with the power of its own sign-off run.
+Each macro port is clocked through a clock gate that opens only for an access. Each ``fakeregfile_64x64`` counts in the analysis with the power that its Liberty view gives its clock pins and its leakage for the spills and restores of the window, with no macro power added. The peak parks no context, so Liberty gives each ``fakeram7_64x256`` only its leakage, 0.13 mW, and ``signoff/prf.toml`` adds 3.37 mW to count it at 3.5 mW, as if it were accessed in every cycle. At the top each bank counts with the power of its own sign-off run.
 
 Timing budgets
 --------------

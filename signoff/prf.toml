@@ -46,9 +46,10 @@ peak = "checkpoint"
 # gives the block its highest power. The two windows with restores run with
 # -D peak=background or -D peak=foreground (runs/power_peak.rst).
 #
-# The Liberty view of fakeram7_64x256 gives a context macro 2.28 mW at TT, from
-# its clock pin and leakage alone. Each is raised to the specification's 3.5 mW
-# for a macro accessed every cycle, although the peak parks no context.
+# The peak parks no context, so the context macros' clock gates stay shut and
+# the Liberty view of fakeram7_64x256 gives each 0.13 mW at TT, its leakage.
+# Each is raised to the specification's 3.5 mW for a macro accessed every
+# cycle, as if the swap engine used it in every cycle of the window.
 #
 # Bumps on a 50 um pitch, alternating VDD and VSS: each net's bumps form a
 # 70.71 um grid, the two grids offset by half a step in x and y. The pdn stage
@@ -59,7 +60,7 @@ peak = "checkpoint"
 workload = "test=workload"
 from_ns = "peak_${peak}_start_ns"
 to_ns = "peak_${peak}_end_ns"
-macro_mw.fakeram7_64x256 = 1.22
+macro_mw.fakeram7_64x256 = 3.37
 sources.VDD = [
   ["M9", 16.47, 11.77], ["M9", 87.18, 11.77], ["M9", 157.89, 11.77], ["M9", 228.59, 11.77], ["M9", 299.30, 11.77], ["M9", 370.01, 11.77], ["M9", 440.72, 11.77],
   ["M9", 16.47, 82.48], ["M9", 87.18, 82.48], ["M9", 157.89, 82.48], ["M9", 228.59, 82.48], ["M9", 299.30, 82.48], ["M9", 370.01, 82.48], ["M9", 440.72, 82.48],

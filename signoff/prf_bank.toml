@@ -45,8 +45,9 @@ load_ff = 4.0
 peak = "checkpoint"
 
 # The top's peak window, in signoff/prf.toml, with u_bank0's activity alone.
-# Liberty gives each fakeregfile_64x64 4.43 mW at TT from its two clock pins,
-# above the specification's 2.0 mW, so no macro power is added.
+# Each fakeregfile_64x64 counts with the power that Liberty gives its gated
+# clock pins and its leakage for the window's own spills and restores, with
+# no macro power added.
 [power]
 workload = "test=workload"
 from_ns = "peak_${peak}_start_ns"
