@@ -16,11 +16,11 @@ sdc = ["constraints/prf.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/prf.sdc"]
+sdc = ["constraints/prf.sdc", "constraints/prf_scan_gates.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/prf.sdc"]
+sdc = ["constraints/prf.sdc", "constraints/prf_scan_gates.sdc"]
 
 # Pins that the specification budgets only in the scan modes. In the
 # functional modes the chains carry functional values that nothing samples,

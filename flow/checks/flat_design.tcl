@@ -92,6 +92,11 @@ if {$::env(TOP_SPEF) ne ""} {
 set_disable_timing $clock_stops
 read_sdc $::env(SDC)
 unset_disable_timing $clock_stops
+# the scan modes' second SDC, as signoff/prf.toml lists it
+if {$::env(SIGNOFF_MODE) in {shift capture}} {
+  read_sdc constraints/prf_scan_gates.sdc
+  puts "$check: [llength $::held_gate_enables] clock gate enables held by the mode left undecided"
+}
 # Every reference must be one of the top's registers.
 foreach {name pin} [array get ::clock_arrival::chosen] {
   lassign [split $name ,] clock label
