@@ -22,6 +22,13 @@ check_supplies
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# the top's second SDC in the scan modes, as signoff/prf.toml lists it: the
+# clock gates whose enable test mode holds at 0 open on SE in shift, so their
+# clocks toggle (constraints/prf_scan_gates.sdc)
+if {$level eq "prf"} {
+  read_sdc constraints/prf_scan_gates.sdc
+  puts "shift_ir: $level [llength $::held_gate_enables] clock gate enables held by the mode left undecided"
+}
 # a name that the SPEF and the database spell differently loses its parasitics
 utl::teeStringBegin
 read_spef $::env(SPEF)
