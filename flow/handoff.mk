@@ -83,7 +83,7 @@ $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_INPUT_LIST) FORCE
 	@LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) SDC=$$(SDC_$(1)) SIGNOFF_MODE=$(2) OUT=$$@ \
 	  $$(call HANDOFF_STAGE,$(1)_sdc_$(2)) \
 	  --inputs $(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_BUILD_$(1))/final.spef $$(SDC_$(1)) $(BANK_VIEWS) \
-	    flow/scripts/handoff_sdc.tcl $(HANDOFF_OPEN) \
+	    flow/scripts/handoff_sdc.tcl constraints/prf_scan_gates.sdc $(HANDOFF_OPEN) \
 	  --env SIGNOFF_MODE --outputs $$@ \
 	  -- $$(OPENROAD) flow/scripts/handoff_sdc.tcl
 
