@@ -41,20 +41,20 @@ prf,bench_scan_frame_cycles,228
 prf,bench_test_mode_samples,382
 prf,bench_unchecked_reads,2292
 prf,bench_writes_per_cycle,4
-prf,cell_area_um2,4720.6
-prf,core_area_um2,62063.2
-prf,die_area_um2,64763.2
-prf,excepted_endpoints,11955
-prf,exceptions,17
-prf,hold_slack_ns,0.008237
+prf,cell_area_um2,4733.41
+prf,core_area_um2,61163.4
+prf,die_area_um2,63832.4
+prf,excepted_endpoints,12045
+prf,exceptions,18
+prf,hold_slack_ns,0.013542
 prf,max_delays_ns,2.85
 prf,multicycles,17
 prf,period_ns,1.25
-prf,power_mw,80.877
-prf,setup_slack_ns,0.012331
-prf,synth_cells,33179
-prf,timed_endpoints,34085
-prf,wire_length_um,617846
+prf,power_mw,43.1799
+prf,setup_slack_ns,0.014914
+prf,synth_cells,30083
+prf,timed_endpoints,33684
+prf,wire_length_um,609481
 prf_bank,bench_bist_cycles,649
 prf_bank,bench_checked_reads,19572
 prf_bank,bench_cycles,2956
@@ -97,15 +97,15 @@ prf_bank,bench_scan_frame_cycles,228
 prf_bank,bench_test_mode_samples,382
 prf_bank,bench_unchecked_reads,2292
 prf_bank,bench_writes_per_cycle,4
-prf_bank,cell_area_um2,3615.75
-prf_bank,core_area_um2,6617.42
-prf_bank,die_area_um2,7353.42
+prf_bank,cell_area_um2,3607.92
+prf_bank,core_area_um2,6352.91
+prf_bank,die_area_um2,7074.45
 prf_bank,excepted_endpoints,0
 prf_bank,exceptions,3
-prf_bank,hold_slack_ns,0.007995
+prf_bank,hold_slack_ns,0.010825
 prf_bank,period_ns,1.25
-prf_bank,power_mw,13.5807
-prf_bank,setup_slack_ns,0.077048
-prf_bank,synth_cells,22482
-prf_bank,timed_endpoints,42431
-prf_bank,wire_length_um,213453
+prf_bank,power_mw,5.20639
+prf_bank,setup_slack_ns,0.016545
+prf_bank,synth_cells,21433
+prf_bank,timed_endpoints,42676
+prf_bank,wire_length_um,250712
