@@ -80,7 +80,7 @@ clock                              source                    period   uncertaint
 ``shift_clk_frame``                the tester, no pin        8 ns     160 ps setup, 10 ps hold  no register, the reference of ``scan_en`` and ``scan_frame``
 =================================  ========================  =======  ========================  ===========================================================
 
-``clk`` is the core clock, 800 MHz, on the north edge between issue ports 1 and 2. The block's clock tree starts at that pin. The port budgets count from the mean clock arrival at the block's registers, which ``prf_CORNER_latency.txt`` gives for each corner (279.9 ps at FF, 340.5 ps at TT and 444.0 ps at SS in ``runs/signoff_clean_3.rst``). The chip balances the cluster's registers against that arrival. The Liberty views give the tree's earliest and latest insertion delay as clock tree paths of ``clk``.
+``clk`` is the core clock, 800 MHz, on the north edge between issue ports 1 and 2. The block's clock tree starts at that pin. The port budgets count from the mean clock arrival at the block's registers, which ``prf_CORNER_latency.txt`` gives for each corner (291.9 ps at FF, 360.5 ps at TT and 479.5 ps at SS in ``runs/signoff_5.rst``, from the clock pin with no driver). The chip balances the cluster's registers against that arrival. The Liberty views give the tree's earliest and latest insertion delay as clock tree paths of ``clk``.
 
 ``test_clk`` is the 625 MHz test clock from the tester and is asynchronous to ``clk``. No data passes between the two, which meet only in the five clock multiplexers. It reaches only the shift-clock generator. In shift the generator's gate k passes the ``test_clk`` pulse that starts 1.6 x k ns into the 8 ns frame, and in capture every gate passes the first pulse of the frame. In functional operation it may stop, because ``test_mode`` low keeps every shift clock gate closed.
 
@@ -115,7 +115,7 @@ chains     cells of the top's    of its bank   lockup latch             a bit le
 9 to 15    248                   1,130         ``DLLx1_ASAP7_75t_L``    as it entered
 =========  ====================  ============  =======================  =============
 
-The figures are those of ``runs/signoff_clean_3.rst``, 22,046 scan cells and 16 lockup latches in all.
+The figures are those of ``runs/signoff_5.rst``, 22,046 scan cells and 16 lockup latches in all.
 
 The generator divides ``test_clk`` into frames of five cycles (8 ns), and ``scan_frame`` marks the first cycle of each one, blank frames included. The tester aligns to the rising edge of ``scan_frame``. The generator samples ``scan_en`` at every frame boundary, and the kind of each frame follows from the two samples taken at the starts of the two frames before it.
 
@@ -157,18 +157,18 @@ VSS    14     51.82 to 476.07, every 70.71              47.12, 117.83
 
 The chip's part of the drop ends at the bumps, and the block's IR budget starts there. Static drop may reach 3% of the supply at 1.25 times the power of each workload. The top takes 2.25% of it, from the bumps to the bank pins and to its own cells, and each bank 0.75% from its pins in (Specification, section Power grid and IR drop).
 
-The hand-off holds maps of both workloads at 1.25 times their power, for each level and net, in ``ir/``. The functional maps are the node voltages of each level's sign-off run (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, solved for the power of each instance in ``power/instances.tsv``), scaled to 1.25 times the power. The grid is linear, so the drop scales with the power. The shift maps are those of ``flow/checks/shift_ir.sh``, the full shift with random chain data. Figures are of 0.7 V at TT, from the hand-off of ``runs/signoff_clean_3.rst``.
+The hand-off holds maps of both workloads at 1.25 times their power, for each level and net, in ``ir/``. The functional maps are the node voltages of each level's sign-off run (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, solved for the power of each instance in ``power/instances.tsv``), scaled to 1.25 times the power. The grid is linear, so the drop scales with the power. The shift maps are those of ``flow/checks/shift_ir.sh``, the full shift with random chain data. Figures are of 0.7 V at TT, from the hand-off of ``runs/signoff_5.rst``, fed at the 14 VDD and 14 VSS bumps above.
 
 =====  ===============  ===================  =================  ==================================================
 level  workload         VDD                  VSS                source
 =====  ===============  ===================  =================  ==================================================
-top    functional peak  11.75 mV, 1.679%     12.40 mV, 1.772%   sign-off of ``runs/signoff_clean_3.rst``, 80.88 mW
-top    full shift       3.61 mV, 0.516%      3.47 mV, 0.495%    ``flow/checks/shift_ir.sh``
-bank   functional peak  2.09 mV, 0.299%      1.96 mV, 0.280%    sign-off of ``runs/signoff_clean_3.rst``, 13.58 mW
-bank   full shift       0.38 mV, 0.054%      0.40 mV, 0.057%    ``flow/checks/shift_ir.sh``
+top    functional peak  8.34 mV, 1.191%      6.91 mV, 0.988%    sign-off of ``runs/signoff_5.rst``, 43.18 mW
+top    full shift       3.62 mV, 0.517%      3.15 mV, 0.450%    ``flow/checks/shift_ir.sh``
+bank   functional peak  3.46 mV, 0.495%      3.35 mV, 0.479%    sign-off of ``runs/signoff_5.rst``, 5.21 mW
+bank   full shift       0.65 mV, 0.093%      0.71 mV, 0.101%    ``flow/checks/shift_ir.sh``
 =====  ===============  ===================  =================  ==================================================
 
-The top's worst functional drop lies at the supply pins of ``u_bank1`` (VDD) and ``u_bank3`` (VSS). With a bank's own drop the block therefore uses 1.679% + 0.299% = 1.978% of the 3% on VDD and 1.772% + 0.280% = 2.052% on VSS in the functional peak.
+The top's worst functional drop lies at the supply pins of the context macro ``u_swap_engine/u_ctx_ram0/u_macro`` (VDD) and in the band above ``u_bank1`` (VSS, at 242.7, 74.0 um). Adding a bank's own worst drop to the top's worst, wherever each lies, the block uses at most 1.191% + 0.495% = 1.686% of the 3% on VDD and 0.988% + 0.479% = 1.467% on VSS in the functional peak.
 
 .. image:: images/prf_ir_func_vss.png
 
@@ -186,7 +186,7 @@ The top's worst functional drop lies at the supply pins of ``u_bank1`` (VDD) and
 
 .. image:: images/prf_bank_ir_shift_vss.png
 
-The pictures are drawn by ``flow/scripts/handoff_ir.py`` in ``make handoff`` and copied here by ``make handoff-pictures``, from the run of ``runs/signoff_clean_3.rst``. Each shows the worst drop of each bin (2.5 um at the top, 1 um in the bank), on a scale from 0 to the map's worst. A bank or a macro is one node at the top, drawn as a framed square. Bins without nodes are grey.
+The pictures are drawn by ``flow/scripts/handoff_ir.py`` in ``make handoff`` and copied here by ``make handoff-pictures``, from the run of ``runs/signoff_5.rst``. Each shows the worst drop of each bin (2.5 um at the top, 1 um in the bank), on a scale from 0 to the map's worst. A bank or a macro is one node at the top, drawn as a framed square. Bins without nodes are grey.
 
 Hand-off views
 --------------
@@ -225,11 +225,11 @@ Checks at hand-off
 Each check stops ``make handoff`` on a failure, and each was seen to fail on a bad input (``runs/handoff_1.rst``).
 
 ==============  ========================================================================  ===============================================
-check           what it compares                                                          result in ``runs/signoff_clean_3.rst``
+check           what it compares                                                          result in ``runs/signoff_5.rst``   
 ==============  ========================================================================  ===============================================
 views           the top's Liberty against its own timing on the final database and SPEF,  setup and hold equal, clock-to-output up to
-                every input's setup and hold and every output's clock-to-output, at       27.4 ps (4.4%) early at SS, 19.4 ps at TT,
-                each corner                                                               15.1 ps at FF
+                every input's setup and hold and every output's clock-to-output, at       24.4 ps (3.8%) early at SS, 17.3 ps at TT,
+                each corner                                                               13.5 ps at FF
 abstracts       pins against the netlist's ports, supply pins on the supply layer,        999 and 316 signal pins, VDD and VSS on M9 at
                 obstructions up to the top routing layer                                  the top and on M6 in the bank
 chains          the chains of both netlists against both descriptions, with their totals  22,046 cells, 3,966 of the top's and 4 x 4,520
@@ -244,10 +244,11 @@ Known limits
 
 - The top's timing views are written in func. Bist, shift and capture are timed at the chip from the netlist, the SPEF and the SDC of the mode.
 - The timing views carry neither derates nor uncertainty, and each input has one setup and one hold time, taken at the SDC's ``BUFx4`` driver without the load of the net outside. The chip adds its own driver, wire, derates and uncertainty.
-- A view's clock-to-output counts the block's own output wire as if it were the chip's load, so it reads early by the delay of that wire, up to 27.4 ps (4.4%) at SS on ``rd4_rsp_data[57]``. The view check allows 5% of the block's own figure, the derate that the SDC holds every delay to.
+- A view's clock-to-output counts the block's own output wire as if it were the chip's load, so it reads early by the delay of that wire, up to 24.4 ps (3.8%) at SS on ``rd5_rsp_data[33]``. The view check allows 5% of the block's own figure, the derate that the SDC holds every delay to.
 - A view gives each output its latest clock-to-output only, for hold too. The block's sign-off times each output's hold against the minimum output delay of 0 from the mean clock arrival.
 - The top's views time ``scan_in`` against ``clk``, which the SDC's false paths from ``clk`` to every scan input remove in func. The scan pins ask nothing of the outside in func.
 - The IR maps rest on two analyses. The functional maps are sign-off's, with the kit's resistances, and the shift maps are the project's check, with the flow's resistances of M8 and M9 and the top fed over 5 um squares at the bump points. Each feeds the top at the bumps and the bank over its M6 pins. Compare each map with its own share.
-- The functional maps are those of the sign-off runs named above, on the peak window with a checkpoint every 16 cycles, each context macro counted at 3.5 mW and each bank at its own sign-off's 13.58 mW.
-- The views come from the clean ``make signoff`` of commit 55702fa (``runs/signoff_clean_3.rst``), which passes sign-off at both levels and every project check.
+- The functional maps are those of the sign-off runs named above, on the peak window with a checkpoint every 16 cycles, each context macro counted at 3.5 mW and each bank at its own sign-off's 5.21 mW.
+- The views come from the run of ``runs/signoff_5.rst``: the layout of ``make signoff`` at commit 787af2f, signed off at both levels at commit 4a83b2d, where every project check passes, and built by ``make handoff`` at commit 9ffe99d with a clean tree. That run reused the stages of an earlier run whose inputs were unchanged; no clean run has built this design.
+- In shift and capture the SDC leaves undecided (``set_logic_dc``) the ENA pins of the 12 clock gates whose enable test mode holds at 0, the gates of the ports' request registers, since OpenSTA takes such a gate as shut whatever its SE holds. In shift their SE opens them. The chip's timing of the scan modes needs the same, which the hand-off SDC of each scan mode carries.
 - Timing and power figures that rest on the macros' Liberty are estimates, because the kit has one abstract view of each macro for every corner.
