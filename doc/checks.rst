@@ -73,7 +73,7 @@ The last database was made for the failing case by over-repairing the placed ban
 Flat timing
 -----------
 
-The script times the whole block in OpenSTA, with each bank's netlist in place of its timing model, and so covers the paths between the levels that neither level's own timing sees. It reads the top's netlist and the bank's netlist, which is linked under every instance of ``prf_bank`` (``u_bank0`` to ``u_bank3``). Each session loads the kit's Liberty of all three threshold flavours at one corner and the macros' Liberty, which has a typical view only. The SDC is ``constraints/prf.sdc``, read with ``SIGNOFF_MODE`` set to the mode. It derates the context macros by 10%, and the script gives the banks' ``fakeregfile_64x64`` the same derate, which only the bank's own SDC carries. The loading is shared with the shift skew script in ``flow/checks/flat_design.tcl``.
+The script times the whole block in OpenSTA, with each bank's netlist in place of its timing model, and so covers the paths between the levels that neither level's own timing sees. It reads the top's netlist and the bank's netlist, which is linked under every instance of ``prf_bank`` (``u_bank0`` to ``u_bank3``). Each session loads the kit's Liberty of all three threshold flavours at one corner and the macros' Liberty, which has a typical view only. The SDC is ``constraints/prf.sdc``, read with ``SIGNOFF_MODE`` set to the mode, and in shift and capture ``constraints/prf_scan_gates.sdc`` after it, as sign-off reads them: it leaves undecided the ENA pins of the clock gates whose enable test mode holds at 0, which OpenSTA would otherwise take as shut whatever their SE holds (runs/signoff_5.rst). It derates the context macros by 10%, and the script gives the banks' ``fakeregfile_64x64`` the same derate, which only the bank's own SDC carries. The loading is shared with the shift skew script in ``flow/checks/flat_design.tcl``.
 
 The top's SPEF is read before the SDC and again after it, and the bank's SPEF once for each bank instance after the SDC, with ``read_spef -path u_bank0`` and so on. The SPEFs are read after the SDC because a port load set after ``read_spef`` is not timed until the SPEF is read again, and the bank's only then because a session that read both levels' SPEFs twice gave the banks' first cells up to 538 ps of slew at SS, against under 320 ps with one read.
 

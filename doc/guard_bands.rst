@@ -33,7 +33,7 @@ sign-off.
 The second is the difference between the flow's figures and sign-off's.
 The ECO times the ``impl`` mode, with both sides of every clock
 multiplexer, on its own extraction, and sign-off times each mode on a fresh
-one. In the four clean runs so far the flow's setup was within 0.1 ps of
+one. In the runs below the flow's setup was 0 to 1.5 ps below
 sign-off's and its hold 0 to 5.7 ps below it:
 
 =====================================  ==============  ===============
@@ -46,13 +46,20 @@ signoff_clean_3, bank setup SS         +77.1 ps        +77.0 ps
 signoff_clean_3, bank hold FF          +8.0 ps         +8.0 ps
 signoff_clean_3, top setup SS          +12.3 ps        +12.3 ps
 signoff_clean_3, top hold FF           +6.6 ps         +8.2 ps
+signoff_clean_4, bank setup SS         +15.9 ps        +16.5 ps
+signoff_clean_4, bank hold FF          +10.8 ps        +10.8 ps
+signoff_5, top setup SS                +13.4 ps        +14.9 ps
+signoff_5, top hold FF                 +12.6 ps        +13.5 ps
 =====================================  ==============  ===============
 
 Flat timing across both levels read up to 2.0 ps below sign-off's setup
-(+10.3 against +12.3 ps in runs/signoff_clean_3.rst) and up to 0.9 ps
-below the top's hold. A guard band of 10 ps on the flow's own figures
-therefore leaves sign-off at least 10 ps and flat timing at least 8 ps of
-setup, and both at least 9 ps of hold. The ECO repairs to 15 ps of setup
+(+10.3 against +12.3 ps in runs/signoff_clean_3.rst, +12.9 against +14.9
+ps in runs/signoff_5.rst) and up to 3.2 ps below the top's hold (+10.3
+against +13.5 ps in runs/signoff_5.rst), 2.3 ps below the flow's own
+figure there. A guard band of 10 ps on the flow's own figures therefore
+leaves sign-off at least 10 ps and flat timing at least 8 ps of setup,
+sign-off at least 10 ps of hold and flat timing, in the runs so far, at
+least 7 ps. The ECO repairs to 15 ps of setup
 and 14 ps of hold, since the router's new wires take a few ps back, and
 runs another round while either figure is under its band.
 
