@@ -69,7 +69,7 @@ RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is t
 - Checkpoint macro writes and shadow copies are clocked on their gates; mutants 4 and 16 of the top's draw (either clocked on the falling edge) and 7 and 91 of the bank's draw (a checkpoint macro's read gate always open, the maintenance read index reset to 1) survive, and tb/plan.rst lists them as not observable at the pins (runs/signoff_5.rst).
 - Two clean runs of one commit have not yet been shown to give the same layout. Detailed placement mirrors cells in name order in place of `optimize_mirroring`, whose order followed memory addresses, and each stage run twice from one input wrote the same DEF, netlist and SPEF in every stage compared so far: the bank from synthesis to detailed routing and the top from synthesis to global routing (runs/repeat_1.rst). The bank's ECO stage wrote the same database in three runs from the same detailed routing at 8 threads, and the top's pdn stage at 2 and at 8 threads (runs/signoff_clean_4.rst, runs/signoff_5.rst). The top's detailed routing and ECO were not compared between two checkouts.
 - The flow's guard bands (setup and hold 10 ps, port register arrival 50 ps, shift group skew 85 ps; doc/guard_bands.rst) held through both levels: the top's ECO ended at +13.4 ps of setup and +12.6 ps of hold, 44.7 ps of port register arrival and 72.7 ps of skew in shift group 4, and the bank's at +15.9 and +10.8 ps and 22.0 ps (runs/signoff_5.rst).
-- Flat setup at SS reads 2.0 ps below sign-off's at the top (+12.9 against +14.9 ps), as in release 1.1; the difference was not looked into. At FF the corrected flat check picked a reference register next to sign-off's in the first clean run (`g_port[0].data[52]` against `g_port[0].data[31]`); it was not compared in later runs.
+- Flat setup at SS reads 2.0 ps below sign-off's at the top (+12.9 against +14.9 ps), as in release 1.1, and flat hold at FF 3.2 ps below (+10.3 against +13.5 ps); the differences were not looked into. At FF the corrected flat check picked a reference register next to sign-off's in the first clean run (`g_port[0].data[52]` against `g_port[0].data[31]`); it was not compared in later runs.
 - The ECO's router routes again the old nets that end on a gcell line inside one of their own pins, the cause of the DRT-1231 stops (runs/eco_route_1.rst); the retry in a new process stays. Its limit of four attempts of a round has not been reached in any run.
 - While the ECO routes, the clock nets that keep their wires lose their double-spacing rule, since the router reads their pin stubs back without the taper it gave them and held 301 of the bank's 335 markers on them in its incremental passes; the rules are put back before the database is saved. New ECO wires may therefore pass an old clock wire at the layer's own spacing (runs/eco_route_1.rst).
 - `make signoff` took 4 h 36 min for release 1.1 and 5 h 44 min in its rebuild at 8 threads; it must end within 4 h 30 min. For the gated design at 8 threads the bank's layout took 2,700 s, the top up to detailed routing 3,670 s (runs/signoff_clean_4.rst), the top's ECO 4,106 s in three rounds, its fill and final stages 255 s and its sign-off about 27 minutes (runs/signoff_5.rst); a clean run has not been timed.
