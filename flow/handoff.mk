@@ -82,8 +82,8 @@ $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_INPUT_LIST) FORCE
 	@mkdir -p $$(dir $$@)
 	@LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) SDC=$$(SDC_$(1)) SIGNOFF_MODE=$(2) OUT=$$@ \
 	  $$(call HANDOFF_STAGE,$(1)_sdc_$(2)) \
-	  --inputs $(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_BUILD_$(1))/final.spef $$(SDC_$(1)) $(BANK_VIEWS) \
-	    flow/scripts/handoff_sdc.tcl constraints/prf_scan_gates.sdc $(HANDOFF_OPEN) \
+	  --inputs $(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_BUILD_$(1))/final.spef $$(sort $$(SDC_$(1)) $(wildcard constraints/*.sdc)) $(BANK_VIEWS) \
+	    flow/scripts/handoff_sdc.tcl flow/scripts/mode_sdc.tcl flow/scripts/mode_sdc.py signoff/$(1).toml $(HANDOFF_OPEN) \
 	  --env SIGNOFF_MODE --outputs $$@ \
 	  -- $$(OPENROAD) flow/scripts/handoff_sdc.tcl
 
@@ -173,8 +173,9 @@ HANDOFF_IR_MAPS := $(foreach level,$(HANDOFF_LEVELS),$(foreach workload,func shi
 $(HANDOFF_SHIFT_IR)/prf.VSS.csv: $(HANDOFF_INPUT_LIST) FORCE
 	@mkdir -p $(dir $@)
 	@OUT=$(HANDOFF_SHIFT_IR) $(call HANDOFF_STAGE,shift_ir) \
-	  --inputs $(BANK)/final.odb $(BANK)/final.spef $(TOP)/final.odb $(TOP)/final.spef signoff/prf.toml \
-	    $(SDC_prf) $(SDC_prf_bank) flow/checks/shift_ir.sh flow/checks/shift_ir.tcl flow/checks/shift_ir.py $(HANDOFF_OPEN) \
+	  --inputs $(BANK)/final.odb $(BANK)/final.spef $(TOP)/final.odb $(TOP)/final.spef signoff/prf.toml signoff/prf_bank.toml \
+	    $(sort $(SDC_prf) $(SDC_prf_bank) $(wildcard constraints/*.sdc)) flow/checks/shift_ir.sh flow/checks/shift_ir.tcl flow/checks/shift_ir.py \
+	    flow/scripts/mode_sdc.tcl flow/scripts/mode_sdc.py $(HANDOFF_OPEN) \
 	  --outputs $(foreach level,$(HANDOFF_LEVELS),$(foreach net,VDD VSS,$(HANDOFF_SHIFT_IR)/$(level).$(net).csv)) \
 	  -- flow/checks/shift_ir.sh $(BANK)/final.odb $(BANK)/final.spef $(TOP)/final.odb $(TOP)/final.spef
 

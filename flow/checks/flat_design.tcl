@@ -92,9 +92,12 @@ if {$::env(TOP_SPEF) ne ""} {
 set_disable_timing $clock_stops
 read_sdc $::env(SDC)
 unset_disable_timing $clock_stops
-# the scan modes' second SDC, as signoff/prf.toml lists it
-if {$::env(SIGNOFF_MODE) in {shift capture}} {
-  read_sdc constraints/prf_scan_gates.sdc
+# the mode's further SDC files, as signoff/prf.toml lists them
+source flow/scripts/mode_sdc.tcl
+foreach sdc [read_mode_sdcs signoff/prf.toml $::env(SIGNOFF_MODE)] {
+  puts "$check: read $sdc too"
+}
+if {[info exists ::held_gate_enables]} {
   puts "$check: [llength $::held_gate_enables] clock gate enables held by the mode left undecided"
 }
 # Every reference must be one of the top's registers.

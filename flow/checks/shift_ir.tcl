@@ -22,11 +22,12 @@ check_supplies
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-# the top's second SDC in the scan modes, as signoff/prf.toml lists it: the
-# clock gates whose enable test mode holds at 0 open on SE in shift, so their
-# clocks toggle (constraints/prf_scan_gates.sdc)
-if {$level eq "prf"} {
-  read_sdc constraints/prf_scan_gates.sdc
+# the mode's further SDC files, as the level's sign-off configuration lists
+# them: at the top, the clock gates whose enable test mode holds at 0 open on
+# SE in shift, so their clocks toggle (constraints/prf_scan_gates.sdc)
+source flow/scripts/mode_sdc.tcl
+read_mode_sdcs signoff/$level.toml $::env(SIGNOFF_MODE)
+if {[info exists ::held_gate_enables]} {
   puts "shift_ir: $level [llength $::held_gate_enables] clock gate enables held by the mode left undecided"
 }
 # a name that the SPEF and the database spell differently loses its parasitics

@@ -3,9 +3,8 @@ read_libraries
 open_stage final
 set_parasitics
 read_clocked_constraints [list read_extracted_parasitics $build/final.spef]
-# the top's scan modes read a second SDC, as signoff/prf.toml lists it
-if {$level eq "prf" && $::env(SIGNOFF_MODE) in {shift capture}} {
-  read_sdc constraints/prf_scan_gates.sdc
-}
+# the mode's further SDC files, as the level's sign-off configuration lists them
+source flow/scripts/mode_sdc.tcl
+read_mode_sdcs signoff/$level.toml $::env(SIGNOFF_MODE)
 
 write_sdc -no_timestamp $::env(OUT)
