@@ -249,6 +249,6 @@ Known limits
 - The top's views time ``scan_in`` against ``clk``, which the SDC's false paths from ``clk`` to every scan input remove in func. The scan pins ask nothing of the outside in func.
 - The IR maps rest on two analyses. The functional maps are sign-off's, with the kit's resistances, and the shift maps are the project's check, with the flow's resistances of M8 and M9 and the top fed over 5 um squares at the bump points. Each feeds the top at the bumps and the bank over its M6 pins. Compare each map with its own share.
 - The functional maps are those of the sign-off runs named above, on the peak window with a checkpoint every 16 cycles, each context macro counted at 3.5 mW and each bank at its own sign-off's 5.21 mW.
-- The views come from the run of ``runs/signoff_5.rst``: the layout of ``make signoff`` at commit 787af2f, signed off at both levels at commit 4a83b2d, where every project check passes, and built by ``make handoff`` at commit 9ffe99d with a clean tree. That run reused the stages of an earlier run whose inputs were unchanged; no clean run has built this design.
+- The views come from the run of ``runs/signoff_5.rst``: the layout of ``make signoff`` at commit 787af2f, signed off at both levels at commit 4a83b2d, where every project check passes, and built by ``make handoff`` at commit 9ffe99d with a clean tree; at commit a521a9d its SDC and shift IR steps ran again and wrote the same files. That run reused the stages of an earlier run whose inputs were unchanged; no clean run has built this design.
 - In shift and capture the SDC leaves undecided (``set_logic_dc``) the ENA pins of the 12 clock gates whose enable test mode holds at 0, the gates of the ports' request registers, since OpenSTA takes such a gate as shut whatever its SE holds. In shift their SE opens them. The chip's timing of the scan modes needs the same, which the hand-off SDC of each scan mode carries.
 - Timing and power figures that rest on the macros' Liberty are estimates, because the kit has one abstract view of each macro for every corner.

@@ -97,5 +97,7 @@ gated-bank-dr-1,prf_bank,detailed_route,16.7,0.0,0.5,0,0,4033,-,"gated-bank-gr-1
 gated-top-cts-1,prf,cts,12.3,-,11.8,-,-,-,-,"2d821c5 (AND-OR bank 101.95 x 69.39 um, block 492.53 um, rule off 136 nets below gates) at 12 threads with the bank's tree-stage views: clock guard 26.7 ps SS, 33.2 ps FF, group 4 60.0 and 51.9 ps (runs/clock_gating_1.rst)"
 signoff-clean-4-bank,prf_bank,signoff,16.5,0.0,10.8,0,0,3608,25962,"clean make signoff of de93bbf at 8 threads (4 beside): bank layout 2,700 s, ECO in two rounds to +15.9/+10.8 ps, SIGNOFF PASS (27 passed), power 5.21 mW in the checkpoint window against 13.58 before gating, IR 0.396% VDD (runs/signoff_clean_4.rst)"
 signoff-clean-4-top,prf,eco,-16.2,-,10.5,0,0,-,-,"same run: top detailed routing 0 violations at -1.9 ps setup SS / -62.8 ps hold FF; ECO round 2 left wr0_addr[2] into g_port[0].waiting at -16.2 ps against a gated reference register 80 ps after it, round 3 changed 5 cells; stopped, not signed off (runs/signoff_clean_4.rst)"
+eco-margin-only,prf,eco,-18.9,-,-0.3,0,0,-,-,"rerun of signoff-clean-4's top ECO from its detailed routing at 7 threads with hold repair's 15 ps setup margin alone, in the old order: the same 1,264 hold buffers, hold16318 again behind the test-mode gate of wr1_addr[6], round 1 at -18.9 ps SS; stopped in round 2, so the order became the fix (runs/signoff_5.rst)"
+signoff-5-top-787af2f,prf,signoff,14.9,0.0,13.5,0,0,4733,39083,"sign-off of the same top at 787af2f in make signoff: SIGNOFF FAIL on slack (the pending row of signoff-clean-4 with nothing under it) and constrained (38 scan inputs of flops untimed in shift and capture, scan_in[9] to [12] cut); flat_timing and shift_skew FAIL with 388 registers unclocked behind gates whose ENA test mode holds at 0; mended by 219ebb4, cadbef8 and 4a83b2d (runs/signoff_5.rst)"
 signoff-5-bank,prf_bank,signoff,16.5,0.0,10.8,0,0,3608,25962,"make signoff of 787af2f on the build of signoff-clean-4 at 8 threads: bank ECO again in two rounds (1,375 s) to the same database byte for byte; SIGNOFF PASS at 4a83b2d (27 passed), 5.21 mW in the checkpoint window (runs/signoff_5.rst)"
 signoff-5-top,prf,signoff,14.9,0.0,13.5,0,0,4733,39083,"same run: top ECO from signoff-clean-4's detailed routing in three rounds (4,106 s) to +13.4/+12.6 ps with the port hold step ahead of hold repair; SIGNOFF PASS at 4a83b2d (28 passed), 43.18 mW in the checkpoint window against 80.59 before gating, IR 0.953% VDD on the 50 um array; every project check passed (runs/signoff_5.rst)"

@@ -173,6 +173,8 @@ Hand-off
 
 The views' setup and hold equal the routed block's at each corner. The latency files give the mean clock arrival at the top's registers from the clock pin without a driver: 479.5 ps at SS, 360.5 ps at TT and 291.9 ps at FF (444.0, 340.5 and 279.9 ps in release 1.1). The hand-off SDC of shift and capture carries the 12 ``set_logic_dc`` lines of the scan modes' second SDC. ``make handoff-pictures`` copied the IR pictures of this hand-off into ``doc/images/``.
 
+At commit a521a9d the flat checks, the shift IR check and the hand-off's SDC step take a mode's SDC files from the level's sign-off configuration (``flow/scripts/mode_sdc.py``) instead of naming the scan modes' second SDC again. ``make handoff NUM_CORES=8`` ran again in the clone at that commit with a clean tree: its eight SDC steps and its shift IR step ran (their inputs had changed) and wrote the same files byte for byte, and the manifest reads ``51 views from 23 final files, commit a521a9dd1305, tree clean``. ``flow/checks/flat_timing.sh`` at that commit (FF; shift, capture and func) gave the figures above, reading the second SDC in shift and capture only.
+
 Not run
 -------
 

@@ -56,7 +56,7 @@ RTL freeze is declared at the commit that adds this line: the RTL in `rtl/` is t
 
 ## Hand-off
 
-`make handoff` builds the views of both levels from their final databases into `build/handoff/`, with a manifest of every file and the commit it comes from: GDS, the LEF abstract, Liberty at SS, TT and FF with a check against the routed block's own timing, the netlist with and without physical cells, SPEF, the SDC of each mode, the chain description of each level and the block's 16 chains, and the IR maps of both workloads at 1.25 times their power. doc/integration.rst lists the views and what the chip must provide. The views of this design were built from the run of runs/signoff_5.rst at commit 9ffe99d with a clean tree, in about 15 minutes at 8 threads: 51 views, and every check of the target passes (clock-to-output of the views at most 3.8% early, the SDC's derate being 5%). The committed IR pictures in `doc/images/` come from that hand-off: at 1.25 times the power the functional peak drops 1.191% at the top and 0.495% in the bank, the shift workload 0.517% and 0.101%, against shares of 2.25% and 0.75%. The views of release 1.1 came from runs/signoff_clean_3.rst, and those of release 1.0 from the first clean run (runs/signoff_clean_1.rst).
+`make handoff` builds the views of both levels from their final databases into `build/handoff/`, with a manifest of every file and the commit it comes from: GDS, the LEF abstract, Liberty at SS, TT and FF with a check against the routed block's own timing, the netlist with and without physical cells, SPEF, the SDC of each mode, the chain description of each level and the block's 16 chains, and the IR maps of both workloads at 1.25 times their power. doc/integration.rst lists the views and what the chip must provide. The views of this design were built from the run of runs/signoff_5.rst at commit 9ffe99d with a clean tree, in about 15 minutes at 8 threads, and their SDC and shift IR steps again at commit a521a9d, which wrote the same files: 51 views, and every check of the target passes (clock-to-output of the views at most 3.8% early, the SDC's derate being 5%). The committed IR pictures in `doc/images/` come from that hand-off: at 1.25 times the power the functional peak drops 1.191% at the top and 0.495% in the bank, the shift workload 0.517% and 0.101%, against shares of 2.25% and 0.75%. The views of release 1.1 came from runs/signoff_clean_3.rst, and those of release 1.0 from the first clean run (runs/signoff_clean_1.rst).
 
 ## Open items
 
